@@ -24,10 +24,13 @@ TOP_SETTINGS = --setting 'NUM_CORES=$(NUM_CORES)' --setting 'TOP_SOURCES=$(TOP_S
 TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/rdp_lane.lef $(TOP_LANE_VIEWS)/rdp_lane_slow.lib $(TOP_LANE_VIEWS)/rdp_lane_fast.lib \
 	$(TOP_LANE_VIEWS)/rdp_lane_typical.lib
 
-top-cts top-grt top-route top-final top-signoff top-clocks top-clocks-fails top-final-image: TOP_LANE_VIEW_STAGE = routed
+top-cts top-grt top-route top-final top-eco top-signoff top-clocks top-clocks-fails top-final-image: TOP_LANE_VIEW_STAGE = routed
 
 # Runs a script in openroad with every setting of the top flow in its environment, logged in $(2).
 top_openroad = $(TOP_ORFS) --eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
+# The same in the ECO's flow variant, whose results are the final ones.
+top_openroad_final = $(TOP_ORFS) FLOW_VARIANT=eco \
+	--eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
 
 # Skips a stage whose stamp matches the content of its inputs and settings, else runs it and stamps it.
 # $(1) stage, $(2) input files, $(3) result, $(4) command
@@ -59,8 +62,11 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 flow/rdp_top/eco.tcl flow/rdp_top/global_route.tcl \
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
+TOP_ECO_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-signoff \
+.PHONY: top-lane-views top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-signoff \
 	top-clocks top-clocks-fails top-image top-final-image top-early top-times top-clean
 
 # EARLY PARTITION VIEWS
@@ -134,19 +140,52 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_RESULTS)/6_final.gds,\
 		$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdp_top/final_names.tcl do-finish do-gds)
 
+# POST-ROUTE ECO
+# The routed top is repaired on the parasitics that sign-off extracts from it (eco.tcl names the sessions),
+# and its changed nets are routed again. The result is a flow variant of its own, eco, whose final views
+# and GDS are the ones that sign-off and the project's checks read. The variant keeps a copy of the
+# synthesized netlist, which sign-off reads from the same folder.
+TOP_ECO_DIR = $(TOP_WORK)/eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/eco
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/rdp_top/eco
+# $(1) session, $(2) corners
+top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_ECO_DIR) \
+	TOP_ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb TOP_ECO_PARASITICS=$(CURDIR)/$(TOP_ECO_DIR)/signoff/parasitics \
+	$(call top_openroad,$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_ECO_DIR)/$(1).log) CORNERS='$(2)'
+
+top-eco: top-final
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_1_fill.odb,\
+		rm -rf $(TOP_ECO_DIR) $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_DIR) $(TOP_ECO_RESULTS) \
+		&& signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only parasitics -D lane_views=$(TOP_LANE_VIEWS) \
+			-D results=$(TOP_RESULTS) --out $(TOP_ECO_DIR)/signoff \
+		&& $(call top_eco_session,func,slow fast) \
+		&& $(call top_eco_session,shift_fast,fast) \
+		&& $(call top_eco_session,shift_slow,slow) \
+		&& $(call top_eco_session,setup,slow fast) \
+		&& $(call top_eco_session,route,slow fast) \
+		&& cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/ \
+		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc \
+		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc \
+		&& cp $(TOP_ECO_DIR)/route.odb $(TOP_ECO_RESULTS)/6_1_fill.odb)
+	$(call top_stage,eco_final,$(TOP_ECO_FINAL_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,\
+		$(TOP_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdp_top/final_names.tcl \
+			do-6_final.sdc do-6_report do-gds)
+
 # CLOCK REPORT
 # Insertion and skew of core_clk over the top's registers, the SRAM pins and the partitions' registers (pin
 # arrival plus the view's insertion), against 595 ps, 100 ps and 445 ps to the partition pins at SS.
-# TOP_CLOCK_STAGE picks the database: 4_cts, 5_1_grt or 6_final. The second target must see the report
+# TOP_CLOCK_STAGE picks the database: 4_cts, 5_1_grt or 6_final, which is the ECO's. The second target must see the report
 # fail on a skew limit of 10 ps.
 TOP_CLOCK_STAGE ?= 6_final
+top_clock_openroad = $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),$(call top_openroad_final,$(1),$(2)),$(call top_openroad,$(1),$(2)))
 top-clocks:
 	TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) \
-		$(call top_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_report_$(TOP_CLOCK_STAGE).log)
+		$(call top_clock_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_report_$(TOP_CLOCK_STAGE).log)
 
 top-clocks-fails:
 	@if TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) TOP_CLOCK_MAX_SKEW_PS=10 TOP_CLOCK_REPORT=$(CURDIR)/$(TOP_REPORTS)/clock_10ps.txt \
-		$(call top_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_10ps.log) > /dev/null; then \
+		$(call top_clock_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_10ps.log) > /dev/null; then \
 		echo "top-clocks-fails: a skew limit of 10 ps passed"; exit 1; fi
 	grep -F 'FAIL: core_clk skew' $(TOP_REPORTS)/clock_10ps.txt
 
@@ -154,8 +193,8 @@ top-clocks-fails:
 # TOP_SIGNOFF_ARGS can narrow a run with --only while working; the sign-off run is the one without it.
 TOP_SIGNOFF_OUT ?= build/signoff/rdp_top
 TOP_SIGNOFF_ARGS ?=
-top-signoff: top-final
-	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_RESULTS) \
+top-signoff: top-eco
+	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_ECO_RESULTS) \
 		--out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_ARGS)
 
 top-image:
@@ -163,7 +202,7 @@ top-image:
 
 # The final report's routing picture, reduced to a size that can be committed.
 top-final-image:
-	convert $(TOP_REPORTS)/final_routing.webp.png -resize 800x -colors 64 $(TOP_REPORTS)/top_final.png
+	convert $(TOP_ECO_REPORTS)/final_routing.webp.png -resize 800x -colors 64 $(TOP_ECO_REPORTS)/top_final.png
 
 top-early:
 	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) --early $(TOP_RESULTS)/3_place.odb \

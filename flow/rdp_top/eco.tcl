@@ -1,0 +1,304 @@
+# POST-ROUTE ECO
+# One session of the ECO on the routed top (make top-eco). TOP_ECO_STEP names the session; each reads the
+# database that the one before wrote in TOP_ECO_DIR and writes its own:
+#   func        functional mode, SS and FF: port buffers, clock gates and leaf buffers that miss the clock
+#               slew limit, design repair, setup and hold
+#   shift_fast  shift mode, FF alone: design repair and hold
+#   shift_slow  shift mode, SS alone: hold
+#   setup       functional mode, SS and FF: setup by sizing and new buffers only, which keeps the hold
+#               buffers of both modes
+#   route       the trunk's rule on M6, fillers, and incremental global and detailed routing of every net
+#               whose pins changed or moved
+# The shift sessions load one corner each, as sign-off does, because the SDC's reference register for the
+# scan ports is the one nearest the mean clock arrival at every loaded corner, and it differs with two.
+# Timing reads the parasitics that sign-off extracted from the routed top (TOP_ECO_PARASITICS), over the
+# flow's own estimate for every net that the ECO has changed. OpenRCX's extraction of the routed top read
+# setup at SS 93 ps better than sign-off in run 011; sign-off's own parasitics give its figures exactly.
+set step $::env(TOP_ECO_STEP)
+set eco_dir $::env(TOP_ECO_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set constraints [file normalize [file join $flow_dir .. .. constraints]]
+set previous [dict get {func "" shift_fast func shift_slow shift_fast setup shift_slow route setup} $step]
+set mode [expr {$step in {shift_fast shift_slow} ? "shift" : "func"}]
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [expr {$previous eq "" ? $::env(TOP_ECO_INPUT) : "$eco_dir/$previous.odb"}]
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $constraints/rdp_top_$mode.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SKIP_GATE_CLONING) 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc log_step {text} {
+  puts "ECO $::step: $text"
+}
+
+proc worst_ps {scene side} {
+  set path [lindex [find_timing_paths -scenes $scene -path_delay $side -sort_by_slack] 0]
+  return [expr {$path eq "" ? 0.0 : [$path slack] * 1e12}]
+}
+
+proc report_slack {when} {
+  foreach scene [sta::scenes] {
+    log_step [format "%s, %s: setup %.1f ps, hold %.1f ps" $when $scene [worst_ps $scene max] [worst_ps $scene min]]
+  }
+}
+
+# A net's pins, with each cell's master, location and orientation. A net whose signature differs from the
+# routed top's, or that it did not have, is routed again.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms "port [$bterm getName]"
+    }
+    dict set signatures [$net getName] [lsort $terms]
+  }
+  return $signatures
+}
+
+# Cells that existed with the same master before this session stay where they are while the new and
+# resized cells are legalized around them.
+proc legalize {masters_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# PARASITICS
+# Placement estimates first, so that the repair commands re-estimate each net they change; sign-off's
+# extraction then replaces them on every net that it holds. A cell swapped or removed outside the repair
+# commands leaves the estimator out of step (EST-0104), so both are loaded again after such edits. The
+# fillers go before any of this: removing them is such an edit.
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  set corner_names {slow SS fast FF}
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(TOP_ECO_PARASITICS)/[dict get $corner_names $scene].spef
+  }
+}
+
+if {$step eq "func"} {
+  remove_fillers
+}
+if {$step ne "route"} {
+  load_parasitics
+  report_slack "on entry"
+}
+
+# Sign-off's slew limit for the register clock pins is 60 ps at TT; a clock gate's own clock pin is not
+# one of them. The flow has SS and FF; TT slew was
+# 0.70 of SS on the gated leaves of run 011 (93.1 against 132.7 ps), so a driver is enlarged until its
+# worst sink reads at most this at SS.
+set clock_slew_limit_ss 75.0
+
+proc pin_slew_ps {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set worst [expr {max($worst, [pin_slew_ps $pin])}]
+  }
+  return $worst
+}
+
+# Each clock gate or leaf buffer whose worst sink slew at SS is over the limit takes the next size in its
+# family, one at a time, until it meets the limit or the family ends. A larger size only moves the cell's
+# right edge, and legalize() finds it room.
+proc repair_clock_leaves {} {
+  set families {
+    {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL}
+    {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  }
+  set resized 0
+  set unmet {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    dict set drivers [get_full_name $driver] $driver
+  }
+  dict for {name driver} $drivers {
+    set inst [get_cells -of_objects $driver]
+    set net [get_nets -of_objects $driver]
+    if {[worst_sink_slew $net] <= $::clock_slew_limit_ss} continue
+    set family {}
+    foreach candidate $families {
+      if {[get_property $inst ref_name] in $candidate} {
+        set family $candidate
+        break
+      }
+    }
+    set index [lsearch $family [get_property $inst ref_name]]
+    while {$index >= 0 && $index + 1 < [llength $family] && [worst_sink_slew $net] > $::clock_slew_limit_ss} {
+      incr index
+      replace_cell $inst [lindex $family $index]
+      incr resized
+    }
+    if {[worst_sink_slew $net] > $::clock_slew_limit_ss} {
+      lappend unmet [format "%s %s %.1f ps" $name [get_property $inst ref_name] [worst_sink_slew $net]]
+    }
+  }
+  log_step "clock leaves: $resized size steps"
+  foreach line $unmet {
+    log_step "clock leaf still over $::clock_slew_limit_ss ps at SS: $line"
+  }
+}
+
+# Every input port that switches meets a buffer first. The scan stitch and the lane chains' hold repair
+# left some that drive partition pins or clock muxes directly.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set master [[[lindex $iterms 0] getInst] getMaster]
+      if {[$master getType] eq "CORE" && [regexp {^(BUF|HB)} [$master getName]]} continue
+    }
+    set name [$bterm getName]
+    if {![regexp {^(scan_in\[|scan_clk$|scan_en$|scan_mode$)} $name]} continue
+    set cell [expr {$name eq "scan_clk" ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    regsub -all {[\[\]]} $name _ stem
+    insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_port_[string trimright $stem _]
+    incr buffered
+  }
+  log_step "port buffers: $buffered"
+}
+
+if {$step eq "func"} {
+  set signatures [net_signatures]
+  set file [open $eco_dir/routed_nets.tcl w]
+  puts $file "# Written by flow/rdp_top/eco.tcl: each net of the routed top and its pins."
+  puts $file [list set routed_nets $signatures]
+  close $file
+  set masters_before [cell_masters]
+  buffer_bare_inputs
+  repair_clock_leaves
+  load_parasitics
+  report_slack "after the port buffers and clock leaves"
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_timing_helper -setup -skip_buffer_removal -setup_margin 5
+  repair_timing_helper -hold
+  legalize $masters_before
+  report_slack "after repair"
+}
+
+if {$step eq "shift_fast" || $step eq "shift_slow"} {
+  set masters_before [cell_masters]
+  if {$step eq "shift_fast"} {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+  }
+  repair_timing_helper -hold
+  legalize $masters_before
+  report_slack "after repair"
+}
+
+if {$step eq "setup"} {
+  set masters_before [cell_masters]
+  repair_timing_helper -setup -skip_buffer_removal -setup_margin 5
+  legalize $masters_before
+  report_slack "after repair"
+}
+
+if {$step eq "route"} {
+  # The trunk's rule drew M6 pieces 64 nm wide and under 641 nm long, which M6.W.3 forbids (a vertical
+  # width that is an even multiple of the minimum). On M6 the rule now keeps the minimum width and double
+  # spacing; on M7 it is unchanged.
+  set rule [$block findNonDefaultRule clock_trunk]
+  set ruled {}
+  if {$rule ne "NULL"} {
+    set m6 [[$db getTech] findLayer M6]
+    set layer_rule [$rule getLayerRule $m6]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setWidth [$m6 getWidth]
+    }
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq $rule} {
+        lappend ruled [$net getName]
+      }
+    }
+  }
+  source $eco_dir/routed_nets.tcl
+  set signatures [net_signatures]
+  set touched {}
+  dict for {name terms} $signatures {
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $terms || $name in $ruled} {
+      lappend touched $name
+    }
+  }
+  log_step "[llength $touched] nets to route again, [llength $ruled] of them under the trunk's rule"
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  source $::env(FASTROUTE_TCL)
+  source [file join $flow_dir global_route.tcl]
+  global_route -start_incremental
+  # Destroying a net's wires does not tell the global router; a pin taken off and put back does.
+  foreach name $touched {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 941 "ECO: nets are left unrouted."
+  }
+  global_connect
+}
+
+write_db $eco_dir/$step.odb

@@ -52,8 +52,11 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   target that must see it fail on a bad input (`lane-gray-fails`, `top-clocks-fails`, `flat-timing-fails`, `scan-check-fails`,
   `xcheck-fails`).
 - Stage targets of each level: `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff`, and
-  `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-signoff`. A stage reruns only when the content of its
-  inputs changes. `make model` runs the Murphi models of the channel protocol.
+  `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-signoff`. A stage reruns only when the
+  content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`): it has `signoff run --only
+  parasitics` extract the routed top, repairs clock slew, port buffers, slew, setup and hold in both modes on those parasitics,
+  routes the changed nets again and writes the final views and GDS in the flow variant `eco`, which sign-off and the project's
+  checks read. `make model` runs the Murphi models of the channel protocol.
 
 ## Layout
 

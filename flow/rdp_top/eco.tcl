@@ -293,10 +293,17 @@ if {$step eq "route"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
   set_propagated_clock [all_clocks]
-  # The router computes access points again only for the pins of changed cells and keeps the routed top's
-  # for the rest. A kept one can be spoiled by a new or larger neighbour: the first ECO route stopped in its
-  # third pass on a register's D pin with no access point (DRT-1231) on a net it was ripping up. Every
-  # pin's access is therefore found again first, on the placement as it now is.
+  # The router finds access points again only for the cells whose pins have none, and keeps the routed top's
+  # for the rest. Twice, with and without a pin_access of its own first, the ECO route stopped in its third
+  # pass on the D pin of an unchanged register on an unchanged net (DRT-1231), which held an access point
+  # in the database: the access of a cell class that a changed cell shares is found anew, and the unchanged
+  # cells of that class are left without one. Every pin's preferred access point is therefore cleared, so
+  # that the router finds all of them again on the placement as it now is.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
   pin_access
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
     -drc_report_iter_step 5 -verbose 1

@@ -112,3 +112,12 @@ Runs
      - 0
      - 8 (M6.W.3); 0 (router)
      - 6,176 (standard cells)
+   * - 012
+     - ``rdp_top``
+     - post-route ECO of run 011: repair sessions done, detailed route stopped (DRT-1231)
+     - +5.9 (func, SS, ECO session on sign-off's parasitics)
+     - 0 (ECO session)
+     - +8.5 (func, FF, last session); shift +10.0 (FF) and +12.7 (SS) after their own sessions, not timed again after the last
+     - not reported (incremental)
+     - 481 after the second pass, then stopped
+     - not extracted

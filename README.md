@@ -10,7 +10,8 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 
 **The design is not signed off.** The partition `rdp_lane` gives SIGNOFF PASS (run 007). The top `rdp_top` is routed to GDS on
 the routed partition's views and has a full `signoff run` (run 011): its verdict is OPEN, with misses in slack, slew, clock slew
-and one drawing rule, each listed in `signoff/pending` with its figure. The RTL is frozen at commit 8151e96 (see the
+and one drawing rule, each listed in `signoff/pending` with its figure. A post-route ECO that repairs them on sign-off's own
+parasitics is scripted (run 012), but its detailed route stops on a pin access error, so no routed database carries it yet. The RTL is frozen at commit 8151e96 (see the
 specification, RTL freeze). The table says what each target stands at and which run measured it.
 
 ## Targets
@@ -55,8 +56,9 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-signoff`. A stage reruns only when the
   content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`): it has `signoff run --only
   parasitics` extract the routed top, repairs clock slew, port buffers, slew, setup and hold in both modes on those parasitics,
-  routes the changed nets again and writes the final views and GDS in the flow variant `eco`, which sign-off and the project's
-  checks read. `make model` runs the Murphi models of the channel protocol.
+  routes the changed nets again and writes the final views and GDS in the flow variant `eco`. Its detailed route has not yet
+  finished without an error (run 012), so sign-off and the project's checks still read the routed top of `top-final`.
+  `make model` runs the Murphi models of the channel protocol.
 
 ## Layout
 
@@ -82,11 +84,19 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   for: insertion 615.6 ps (595 allowed) and partition pins up to 505 ps (445). That shift against `cfg_clk` and the scan inputs
   leaves the top's setup (-14.2 ps) and hold (func FF -3.8 ps, shift up to -82.5 ps) misses of run 011. The next run needs the
   trunk, split and taps drawn on M6 and M7 before global routing, or `cfg_clk` and the port budgets balanced again on the routed
-  trunk, and a timing repair after detailed routing.
+  trunk.
+- The post-route ECO (`make top-eco`, run 012) repairs the routed top on sign-off's own parasitics: in its sessions func setup
+  at SS went from -14.2 to +5.9 ps and func hold at FF from -3.8 to +8.5 ps; shift hold reached +10.0 ps at FF and +12.7 ps at
+  SS in its own sessions, and was not timed again after the last (functional setup) session; the seven bare lane chain inputs and
+  `scan_clk` got buffers; and 440 size steps on clock gates and leaf buffers brought every register clock pin but one (75.2 ps)
+  to 75 ps or less at SS, where sign-off judges 60 ps at TT, which these sessions do not load. Its detailed route of the 1,419 changed nets stopped in the third
+  pass, each time on an unchanged register's D pin that the router found without an access point (DRT-1231), after 4,897 and
+  481 violations in the first two passes. No routed database carries the repair yet, so every figure above is still run 011's.
+  The next attempt routes every signal net again from the kept guides, as the routed top's own route did without this error.
 - Other misses of run 011, with their causes in its record: the scan inputs' and `scan_mode`'s nets are unbuffered (slew up to
-  1.036 ns, 8 ports without a buffer); the register clock pins see 93.1 ps of slew at TT (60 allowed), since the tree builder
-  estimated leaf wires as M6; the trunk's double-width rule breaks M6.W.3 on 8 vertical jogs. The scan stitch still names port
-  buffers like bus bits; the final stage renames them.
+  1.036 ns, 8 ports without a buffer); the register clock pins see 93.1 ps of slew at TT (60 allowed), mostly behind clock gates
+  that drive 9 to 16 registers as `ICGx3`; the trunk's double-width rule breaks M6.W.3 on short M6 pieces. The ECO above works on
+  all of these. The scan stitch still names port buffers like bus bits; the final stage renames them.
 - `make signoff` runs to the end; the top's sign-off ends OPEN, and the top's clock report and flat timing fail, as listed.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
   They cap only the synthesized netlist, which is 5,271 and 35,272 cells, and the specification corrects the planned sizes.

@@ -7,8 +7,8 @@
 #   shift_slow  shift mode, SS alone: hold
 #   setup       functional mode, SS and FF: setup by sizing and new buffers only, which keeps the hold
 #               buffers of both modes
-#   route       the trunk's rule on M6, fillers, and incremental global and detailed routing of every net
-#               whose pins changed or moved
+#   route       the trunk's rule on M6, fillers, global routing of every net whose pins changed or moved
+#               (and of the nets under the trunk's rule) beside the kept guides, then detailed routing
 # The shift sessions load one corner each, as sign-off does, because the SDC's reference register for the
 # scan ports is the one nearest the mean clock arrival at every loaded corner, and it differs with two.
 # Timing reads the parasitics that sign-off extracted from the routed top (TOP_ECO_PARASITICS), over the
@@ -276,35 +276,23 @@ if {$step eq "route"} {
 
   source $::env(FASTROUTE_TCL)
   source [file join $flow_dir global_route.tcl]
-  global_route -start_incremental
-  # Destroying a net's wires does not tell the global router; a pin taken off and put back does.
+  # Only the changed nets are routed globally: their wires and guides go, and the router takes them as its
+  # list of nets to route, beside the routed top's guides of every other net. An incremental global route
+  # (global_route -start_incremental and -end_incremental around the edits) rerouted no net here, since the
+  # edits were made in the earlier sessions; the ECO routes before this one ran on stale guides, and two of them
+  # stopped in their third pass on a pin without an access point (DRT-1231, run 012).
   foreach name $touched {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    $net clearGuides
+    grt::add_net_to_route $net
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
 
   set_propagated_clock [all_clocks]
-  # The router finds access points again only for the cells whose pins have none, and keeps the routed top's
-  # for the rest. Twice, with and without a pin_access of its own first, the ECO route stopped in its third
-  # pass on the D pin of an unchanged register on an unchanged net (DRT-1231), which held an access point
-  # in the database: the access of a cell class that a changed cell shares is found anew, and the unchanged
-  # cells of that class are left without one. Every pin's preferred access point is therefore cleared, so
-  # that the router finds all of them again on the placement as it now is.
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  pin_access
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
     -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed]} {

@@ -54,3 +54,35 @@ holds an access point for the pin. The router rips it up in pass 2 and finds no 
 A second route, with a ``pin_access`` of the whole block first (e671221), found access again for the same 4,895 pins of
 641 cell patterns, and stopped at the same pin after the same 4,897 and 481 violations: the router's result does not depend
 on that call.
+
+A third route cleared every pin's preferred access point first (406a806). The router found access again for the same 4,895
+pins in the same 28,209 groups, so it was stopped in its second pass. Then the cause showed in a trial on the routed top's
+global route database: ``global_route -start_incremental`` and ``-end_incremental`` in a session of their own reroute no net
+(``GRT-0009 rerouting 0 nets``), since the router takes the current pins as its start and sees no edit. The ECO's changed
+nets had therefore kept their old guides, or none, in all three routes. From d3ceb18 the route session removes the wires and
+guides of the 1,419 changed nets and hands them to the global router as its list of nets to route
+(``grt::add_net_to_route``), beside the kept guides of every other net:
+
+.. code-block:: text
+
+   [INFO GRT-0014] Routed nets: 1419
+   Total          3825531         74439            1.95%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 49821 um
+
+That route's detailed passes (eight threads):
+
+.. code-block:: text
+
+   pass   violations   elapsed
+   0           8,529   29 min 49 s
+   1             561   28 min 46 s
+   2             460    7 min 26 s
+
+Pass 2 passed the point where both stale-guide routes had stopped, without DRT-1231. Pass 0 left more violations than the
+stale-guide routes had (4,897): the global router saw only the demand of the 1,419 nets it routed, not the routed wires of the
+others, so their guides run through full regions, and the count falls more slowly than in run 011 (2,530, 138, 27, 0 from the
+third pass on). The session ended with this route in its fourth pass, unfinished; no database of this run is extracted or signed off, and every signed figure stays run 011's. Next: route the
+changed nets with the other nets' usage counted (a global route of every net, keeping the unchanged ones' wires), or remove every
+signal wire and route the whole top again from guides, which took 1 h 44 min in run 011 and never met DRT-1231.
+
+Not run on this database: extraction, sign-off, the clock report, flat timing, the scan check and the picture.

@@ -119,5 +119,5 @@ Runs
      - 0 (ECO session)
      - +8.5 (func, FF, last session); shift +10.0 (FF) and +12.7 (SS) after their own sessions, not timed again after the last
      - not reported (incremental)
-     - 481 after the second pass, then stopped
+     - stale guides: 481 after the second pass, then DRT-1231; guides of the changed nets anew: 460 after the third, unfinished
      - not extracted

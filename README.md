@@ -11,7 +11,7 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 **The design is not signed off.** The partition `rdp_lane` gives SIGNOFF PASS (run 007). The top `rdp_top` is routed to GDS on
 the routed partition's views and has a full `signoff run` (run 011): its verdict is OPEN, with misses in slack, slew, clock slew
 and one drawing rule, each listed in `signoff/pending` with its figure. A post-route ECO that repairs them on sign-off's own
-parasitics is scripted (run 012), but its detailed route stops on a pin access error, so no routed database carries it yet. The RTL is frozen at commit 8151e96 (see the
+parasitics is scripted (run 012), but its detailed route has not finished, so no routed database carries it yet. The RTL is frozen at commit 8151e96 (see the
 specification, RTL freeze). The table says what each target stands at and which run measured it.
 
 ## Targets
@@ -89,10 +89,11 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   at SS went from -14.2 to +5.9 ps and func hold at FF from -3.8 to +8.5 ps; shift hold reached +10.0 ps at FF and +12.7 ps at
   SS in its own sessions, and was not timed again after the last (functional setup) session; the seven bare lane chain inputs and
   `scan_clk` got buffers; and 440 size steps on clock gates and leaf buffers brought every register clock pin but one (75.2 ps)
-  to 75 ps or less at SS, where sign-off judges 60 ps at TT, which these sessions do not load. Its detailed route of the 1,419 changed nets stopped in the third
-  pass, each time on an unchanged register's D pin that the router found without an access point (DRT-1231), after 4,897 and
-  481 violations in the first two passes. No routed database carries the repair yet, so every figure above is still run 011's.
-  The next attempt routes every signal net again from the kept guides, as the routed top's own route did without this error.
+  to 75 ps or less at SS, where sign-off judges 60 ps at TT, which these sessions do not load. Its first detailed routes of the
+  1,419 changed nets ran on stale guides, because an incremental global route in a session of its own reroutes no net, and
+  stopped in their third pass on a pin without an access point (DRT-1231). The route session now gives the changed nets to the
+  global router as its list of nets to route; that route passed the point of the error and had 460 violations after its third
+  pass when this session ended, unfinished. No routed database carries the repair yet, so every figure above is still run 011's.
 - Other misses of run 011, with their causes in its record: the scan inputs' and `scan_mode`'s nets are unbuffered (slew up to
   1.036 ns, 8 ports without a buffer); the register clock pins see 93.1 ps of slew at TT (60 allowed), mostly behind clock gates
   that drive 9 to 16 registers as `ICGx3`; the trunk's double-width rule breaks M6.W.3 on short M6 pieces. The ECO above works on

@@ -2,7 +2,7 @@ Run 012: post-route ECO of the top
 ==================================
 
 ``make top-eco NUM_CORES=8 TOP_LANE_VIEW_STAGE=routed`` (eight threads) on run 011's routed top, with the ECO of commits
-b404baa and e671221 (``flow/rdp_top/eco.tcl``). The aim was the misses of run 011 that a change of the routed database can mend:
+b404baa to d3ceb18 (``flow/rdp_top/eco.tcl``; the route session changed between its four routes, as below). The aim was the misses of run 011 that a change of the routed database can mend:
 slack, slew, port buffers, register clock slew and M6.W.3. The clock insertion, the partition pins and the trunk's layers need a
 new tree and route, and were not in its scope.
 

@@ -96,7 +96,7 @@ The second full run, on the renamed final views:
    * - drc
      - M6.W.3, 8 markers: the trunk's double-width rule (0.064 um, twice M6's minimum) on vertical M6 jogs
 
-Power on the workload at SS is 86.98 mW, 71.64 mW of it the SRAMs' Liberty estimate. Static IR drop with the package's feed
+Power on the workload at SS is 86.98 mW, of which 71.64 mW is the macros': the SRAMs' typical-only Liberty (24.1 mW, an estimate), the 3 mW per SRAM that the limits add (24 mW) and the eight partitions (23.5 mW). Static IR drop with the package's feed
 points is 1.51% on VDD (9.53 mV, at ``core_lane_buffer_0``) and 1.66% on VSS, within 2.2%.
 
 Every miss stands in signoff/pending with its figure. A third full run with those rows in place, recorded into

@@ -1,19 +1,3 @@
-# POST-ROUTE ECO
-# One session of the ECO on the routed top (make top-eco). TOP_ECO_STEP names the session; each reads the
-# database that the one before wrote in TOP_ECO_DIR and writes its own:
-#   func        functional mode, SS and FF: port buffers, clock gates and leaf buffers that miss the clock
-#               slew limit, design repair, setup and hold
-#   shift_fast  shift mode, FF alone: design repair and hold
-#   shift_slow  shift mode, SS alone: hold
-#   setup       functional mode, SS and FF: setup by sizing and new buffers only, which keeps the hold
-#               buffers of both modes
-#   route       the trunk's rule on M6, fillers, global routing of every net whose pins changed or moved
-#               (and of the nets under the trunk's rule) beside the kept guides, then detailed routing
-# The shift sessions load one corner each, as sign-off does, because the SDC's reference register for the
-# scan ports is the one nearest the mean clock arrival at every loaded corner, and it differs with two.
-# Timing reads the parasitics that sign-off extracted from the routed top (TOP_ECO_PARASITICS), over the
-# flow's own estimate for every net that the ECO has changed. OpenRCX's extraction of the routed top read
-# setup at SS 93 ps better than sign-off in run 011; sign-off's own parasitics give its figures exactly.
 set step $::env(TOP_ECO_STEP)
 set eco_dir $::env(TOP_ECO_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -94,7 +78,8 @@ proc cell_masters {} {
 }
 
 # PARASITICS
-# Placement estimates first, so that the repair commands re-estimate each net they change; sign-off's
+# Sign-off's own extraction gives its figures exactly, while OpenRCX's read setup at SS 93 ps better in run
+# 011, so timing reads sign-off's SPEF (TOP_ECO_PARASITICS). Placement estimates come first, so that the repair commands re-estimate each net they change; sign-off's
 # extraction then replaces them on every net that it holds. A cell swapped or removed outside the repair
 # commands leaves the estimator out of step (EST-0104), so both are loaded again after such edits. The
 # fillers go before any of this: removing them is such an edit.

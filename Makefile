@@ -16,6 +16,8 @@ help:
 	@echo "lane-early                            signoff --early on the placed lane"
 	@echo "lane-image lane-final-image           picture of the placed lane, by unit, and of the routed lane"
 	@echo "lane-times                            run time of every lane flow step"
+	@echo "views views-check views-check-fails   hand-off views under build/views, their read-back check and its expected failures"
+	@echo "integration integration-fails         generated tables of the integration notes, and their expected failures"
 	@echo "signoff                               both levels to GDS, the sign-off command and the project's own checks (hours)"
 
 # LANE PARTITION
@@ -173,6 +175,8 @@ lane-clean:
 	rm -rf $(LANE_WORK)
 
 include flow/rdp_top/top.mk
+include flow/views.mk
+include flow/integration.mk
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks. It takes

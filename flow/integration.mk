@@ -2,12 +2,11 @@
 # The tables of the integration notes that come from the build: the top's outline, macros and pins from its
 # routed database, the Gray pointer table from flat timing, power on the sign-off workload by group, and the
 # static IR drop of both levels from their sign-off reports. Each writes doc/integration_*.rst and reads
-# only what the flow and sign-off left. INTEGRATION_TOP_ODB picks the top's database, for example
-# build/rdp_top/results/asap7/rdp_top/eco/6_final.odb once the ECO routes clean.
+# only what the flow and sign-off left. INTEGRATION_TOP_ODB picks the top's database, the ECO's by default.
 INTEGRATION_WORK = build/integration
 INTEGRATION_THREADS = 2
 INTEGRATION_DOC = doc
-INTEGRATION_TOP_ODB ?= build/rdp_top/results/asap7/rdp_top/base/6_final.odb
+INTEGRATION_TOP_ODB ?= build/rdp_top/results/asap7/rdp_top/eco/6_final.odb
 INTEGRATION_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 INTEGRATION_FLAT_DIR ?= build/flat_timing
 INTEGRATION_TOP_SIGNOFF ?= build/signoff/rdp_top

@@ -3,7 +3,8 @@
 SCAN_WORK = build/scan_check
 SCAN_STAGE ?= 6_final
 SCAN_LANE_ODB ?= $(LANE_RESULTS)/$(SCAN_STAGE).odb
-SCAN_TOP_ODB ?= $(TOP_RESULTS)/$(SCAN_STAGE).odb
+# The top's final database is the ECO's.
+SCAN_TOP_ODB ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))/$(SCAN_STAGE).odb
 scan_run = FLOW_HOME=$(FLOW_HOME) LANE_ODB=$(SCAN_LANE_ODB) TOP_ODB=$(SCAN_TOP_ODB) tests/scan/run.sh
 
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-fails xcheck xcheck-lane xcheck-top xcheck-fails

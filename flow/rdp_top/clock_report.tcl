@@ -7,13 +7,16 @@ load_design $stage.odb $sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The final database is timed with its extracted SPEF at each corner, earlier stages with the router's or
-# the placer's estimate.
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {$stage eq "6_final" && [file exists $spef]} {
+# The final database is timed with sign-off's extraction (TOP_CLOCK_SPEF) or else the flow's at each corner,
+# earlier stages with the router's or the placer's estimate.
+set spef [expr {[info exists ::env(TOP_CLOCK_SPEF)] ? $::env(TOP_CLOCK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+if {$stage eq "6_final"} {
+  if {![file exists $spef]} {
+    utl::error FLW 971 "Clock report: no parasitics at $spef."
+  }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
-  set parasitics "extracted"
+  set parasitics "extracted ([file tail [file dirname $spef]]/[file tail $spef])"
 } elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
   set parasitics "global route"

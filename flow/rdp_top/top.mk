@@ -28,6 +28,9 @@ top-cts top-grt top-route top-final top-eco top-signoff top-clocks top-clocks-fa
 
 # Runs a script in openroad with every setting of the top flow in its environment, logged in $(2).
 top_openroad = $(TOP_ORFS) --eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
+# The same in the ECO's flow variant, whose results are the final ones.
+top_openroad_final = $(TOP_ORFS) FLOW_VARIANT=eco \
+	--eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
 
 # Skips a stage whose stamp matches the content of its inputs and settings, else runs it and stamps it.
 # $(1) stage, $(2) input files, $(3) result, $(4) command
@@ -138,11 +141,18 @@ top-final: top-route
 		$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdp_top/final_names.tcl do-finish do-gds)
 
 # POST-ROUTE ECO
-# The routed top is repaired on the parasitics that sign-off extracts from it (eco.tcl names the sessions),
-# and its changed nets are routed again. The result is a flow variant of its own, eco, with its own final
-# views and GDS and a copy of the synthesized netlist, since sign-off reads both from one folder. Its
-# detailed route has not yet finished without an error (run 012), so sign-off and the project's checks
-# still read the routed top's own final views (top-final); they move to the variant once it routes clean.
+# The routed top is repaired on the parasitics that sign-off extracts from it, in sessions of eco.tcl that
+# each read the database of the one before:
+#   func        port buffers, clock gates and leaf buffers over the clock slew limit, design repair, setup
+#               and hold, at SS and FF
+#   shift_fast  design repair and hold in shift, at FF alone
+#   shift_slow  hold in shift, at SS alone
+#   setup       functional setup by sizing and new buffers only, which keeps both modes' hold buffers
+#   route       the changed nets and those under the trunk's rule, globally and then in detail
+# The shift sessions load one corner each, as sign-off does, because the SDC's reference register for the
+# scan ports is the one nearest the mean clock arrival at every loaded corner. The result is a flow variant
+# of its own, eco, with its own final views and GDS and a copy of the synthesized netlist, since sign-off
+# reads both from one folder.
 TOP_ECO_DIR = $(TOP_WORK)/eco
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/eco
@@ -173,16 +183,19 @@ top-eco: top-final
 # CLOCK REPORT
 # Insertion and skew of core_clk over the top's registers, the SRAM pins and the partitions' registers (pin
 # arrival plus the view's insertion), against 595 ps, 100 ps and 445 ps to the partition pins at SS.
-# TOP_CLOCK_STAGE picks the database: 4_cts, 5_1_grt or 6_final. The second target must see the report
+# TOP_CLOCK_STAGE picks the database: 4_cts, 5_1_grt or 6_final, which is the ECO's. The second target must see the report
 # fail on a skew limit of 10 ps.
 TOP_CLOCK_STAGE ?= 6_final
+# The final database is timed on sign-off's extraction, as flat timing is.
+top_clock_spef = $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),TOP_CLOCK_SPEF=$(CURDIR)/$(TOP_SIGNOFF_OUT)/parasitics/SS.spef)
+top_clock_openroad = $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),$(call top_openroad_final,$(1),$(2)),$(call top_openroad,$(1),$(2)))
 top-clocks:
-	TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) \
-		$(call top_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_report_$(TOP_CLOCK_STAGE).log)
+	TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) $(top_clock_spef) \
+		$(call top_clock_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_report_$(TOP_CLOCK_STAGE).log)
 
 top-clocks-fails:
-	@if TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) TOP_CLOCK_MAX_SKEW_PS=10 TOP_CLOCK_REPORT=$(CURDIR)/$(TOP_REPORTS)/clock_10ps.txt \
-		$(call top_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_10ps.log) > /dev/null; then \
+	@if TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) $(top_clock_spef) TOP_CLOCK_MAX_SKEW_PS=10 TOP_CLOCK_REPORT=$(CURDIR)/$(TOP_REPORTS)/clock_10ps.txt \
+		$(call top_clock_openroad,$(CURDIR)/flow/rdp_top/clock_report.tcl,$(CURDIR)/$(TOP_LOGS)/clock_10ps.log) > /dev/null; then \
 		echo "top-clocks-fails: a skew limit of 10 ps passed"; exit 1; fi
 	grep -F 'FAIL: core_clk skew' $(TOP_REPORTS)/clock_10ps.txt
 
@@ -190,8 +203,8 @@ top-clocks-fails:
 # TOP_SIGNOFF_ARGS can narrow a run with --only while working; the sign-off run is the one without it.
 TOP_SIGNOFF_OUT ?= build/signoff/rdp_top
 TOP_SIGNOFF_ARGS ?=
-top-signoff: top-final
-	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_RESULTS) \
+top-signoff: top-eco
+	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_ECO_RESULTS) \
 		--out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_ARGS)
 
 top-image:
@@ -199,7 +212,7 @@ top-image:
 
 # The final report's routing picture, reduced to a size that can be committed.
 top-final-image:
-	convert $(TOP_REPORTS)/final_routing.webp.png -resize 800x -colors 64 $(TOP_REPORTS)/top_final.png
+	convert $(TOP_ECO_REPORTS)/final_routing.webp.png -resize 800x -colors 64 $(TOP_ECO_REPORTS)/top_final.png
 
 top-early:
 	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) --early $(TOP_RESULTS)/3_place.odb \

@@ -5,7 +5,7 @@
 FLAT_WORK = build/flat_timing
 FLAT_THREADS = 2
 FLAT_LANE_RESULTS = $(LANE_RESULTS)
-FLAT_TOP_RESULTS = build/rdp_top/results/asap7/rdp_top/eco
+FLAT_TOP_RESULTS = $(TOP_ECO_RESULTS)
 FLAT_LANE_ODB = $(FLAT_LANE_RESULTS)/6_final.odb
 FLAT_TOP_ODB = $(FLAT_TOP_RESULTS)/6_final.odb
 # Sign-off's own extraction, which sets the cuts' resistance before it extracts. OpenRCX with the flow's

@@ -6,7 +6,7 @@
 INTEGRATION_WORK = build/integration
 INTEGRATION_THREADS = 2
 INTEGRATION_DOC = doc
-INTEGRATION_TOP_ODB ?= build/rdp_top/results/asap7/rdp_top/eco/6_final.odb
+INTEGRATION_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 INTEGRATION_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
 INTEGRATION_FLAT_DIR ?= build/flat_timing
 INTEGRATION_TOP_SIGNOFF ?= build/signoff/rdp_top

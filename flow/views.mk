@@ -9,7 +9,7 @@ VIEWS_MODES = func shift
 VIEWS_CORNERS = slow typical fast
 VIEWS_LANE = $(VIEWS)/rdp_lane
 VIEWS_TOP = $(VIEWS)/rdp_top
-VIEWS_TOP_RESULTS ?= build/rdp_top/results/asap7/rdp_top/eco
+VIEWS_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 VIEWS_SETTINGS = --setting 'VIEWS_THREADS=$(VIEWS_THREADS)' --setting '$(TOOL_VERSIONS)'
 
 # Liberty names carry the corner, then the mode, for example rdp_lane_slow_shift.lib.
@@ -51,7 +51,7 @@ views_parasitics = rm -rf $(VIEWS_WORK)/$(1)/signoff && mkdir -p $(VIEWS)/$(1) \
 # Every Liberty view is written in an ORFS session of its own with one corner loaded, because with several
 # loaded the fast model takes the slow clock-to-output. The session reads the mode's SDC without
 # set_driving_cell, which the model would count into every arc, and the corner's SPEF from sign-off. In
-# shift, shift_model.sdc moves the scan enable's case analysis onto the scan flops.
+# shift, shift_gates.sdc moves the scan enable's case analysis onto the scan flops.
 views_list_slow = SLOW_LIB_FILES
 views_list_typical = TYPICAL_LIB_FILES
 views_list_fast = FAST_LIB_FILES
@@ -66,7 +66,7 @@ views_abstract = session=$(CURDIR)/$(VIEWS_WORK)/$(1)/$(2)_$(3) && results=$$ses
 	&& ln -s $(CURDIR)/$(VIEWS)/$(1)/$(1)_$(3).spef $$results/6_final.spef \
 	&& sed '/^[[:space:]]*set_driving_cell/d' constraints/$(1)_$(2).sdc > $$results/6_final.sdc \
 	&& ! grep -n set_driving_cell $$results/6_final.sdc \
-	$(if $(filter shift,$(2)),&& cat flow/views/shift_model.sdc >> $$results/6_final.sdc) \
+	$(if $(filter shift,$(2)),&& cat flow/shift_gates.sdc >> $$results/6_final.sdc) \
 	&& $(5) WORK_HOME=$$session NUM_CORES=$(VIEWS_THREADS) CORNERS=$(3) \
 		$(views_list_$(3))='$$($(views_kit_$(3))) $(6)' do-generate_abstract \
 	&& cp $$results/$(1)_$(3).lib $(VIEWS)/$(1)/$(1)_$(3)_$(2).lib \
@@ -87,7 +87,7 @@ views-lane:
 	$(call views_stage,lane_parasitics,$(LANE_RESULTS)/6_final.odb signoff/rdp_lane.toml,$(call views_spefs,rdp_lane),\
 		$(call views_parasitics,rdp_lane,))
 	$(call views_stage,lane_abstract,$(LANE_RESULTS)/6_final.odb $(VIEWS_STAMPS)/lane_parasitics.sha256 \
-		flow/views/shift_model.sdc constraints/rdp_lane_func.sdc constraints/rdp_lane_shift.sdc,$(VIEWS_LANE)/rdp_lane.lef $(call views_libs,rdp_lane),\
+		flow/shift_gates.sdc constraints/rdp_lane_func.sdc constraints/rdp_lane_shift.sdc,$(VIEWS_LANE)/rdp_lane.lef $(call views_libs,rdp_lane),\
 		$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 			$(call views_abstract,rdp_lane,$(mode),$(corner),$(LANE_RESULTS),$(LANE_ORFS),) &&)) true)
 
@@ -106,7 +106,7 @@ views-top:
 	$(call views_stage,top_parasitics,$(VIEWS_TOP_RESULTS)/6_final.odb signoff/rdp_top.toml,$(call views_spefs,rdp_top),\
 		$(call views_parasitics,rdp_top,-D lane_views=$(LANE_WORK)/views -D results=$(VIEWS_TOP_RESULTS)))
 	$(call views_stage,top_abstract,$(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_STAMPS)/top_parasitics.sha256 \
-		$(VIEWS_STAMPS)/lane_abstract.sha256 flow/views/shift_model.sdc constraints/rdp_top_func.sdc \
+		$(VIEWS_STAMPS)/lane_abstract.sha256 flow/shift_gates.sdc constraints/rdp_top_func.sdc \
 		constraints/rdp_top_shift.sdc,$(VIEWS_TOP)/rdp_top.lef $(call views_libs,rdp_top),\
 		$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 			$(call views_abstract,rdp_top,$(mode),$(corner),$(VIEWS_TOP_RESULTS),$(VIEWS_TOP_ORFS),\

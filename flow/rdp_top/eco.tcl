@@ -11,10 +11,19 @@ read_db [expr {$previous eq "" ? $::env(TOP_ECO_INPUT) : "$eco_dir/$previous.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $constraints/rdp_top_$mode.sdc
+if {$mode eq "shift"} {
+  read_sdc [file join $flow_dir .. shift_gates.sdc]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SKIP_GATE_CLONING) 1
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# MARGINS
+# Run 013 lost up to 48 ps of setup and 17 ps of hold from these sessions to sign-off, on nets that the
+# sessions time with placement estimates and that the route then draws longer.
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_ECO_HOLD_MARGIN)
 
 proc log_step {text} {
   puts "ECO $::step: $text"
@@ -204,7 +213,7 @@ if {$step eq "func"} {
   load_parasitics
   report_slack "after the port buffers and clock leaves"
   repair_design -slew_margin $::env(SLEW_MARGIN)
-  repair_timing_helper -setup -skip_buffer_removal -setup_margin 5
+  repair_timing_helper -setup -skip_buffer_removal -setup_margin $setup_margin
   repair_timing_helper -hold
   legalize $masters_before
   report_slack "after repair"
@@ -222,23 +231,21 @@ if {$step eq "shift_fast" || $step eq "shift_slow"} {
 
 if {$step eq "setup"} {
   set masters_before [cell_masters]
-  repair_timing_helper -setup -skip_buffer_removal -setup_margin 5
+  repair_timing_helper -setup -skip_buffer_removal -setup_margin $setup_margin
   legalize $masters_before
   report_slack "after repair"
 }
 
 if {$step eq "route"} {
-  # The trunk's rule drew M6 pieces 64 nm wide and under 641 nm long, which M6.W.3 forbids (a vertical
-  # width that is an even multiple of the minimum). On M6 the rule now keeps the minimum width and double
-  # spacing; on M7 it is unchanged.
+  # A trunk rule of an even multiple of M6's minimum width drew pieces under 641 nm long that M6.W.3
+  # forbids (run 011). Such a rule keeps the minimum width and double spacing on M6, and its nets are
+  # routed again; on M7 it is unchanged.
   set rule [$block findNonDefaultRule clock_trunk]
   set ruled {}
-  if {$rule ne "NULL"} {
-    set m6 [[$db getTech] findLayer M6]
-    set layer_rule [$rule getLayerRule $m6]
-    if {$layer_rule ne "NULL"} {
-      $layer_rule setWidth [$m6 getWidth]
-    }
+  set m6 [[$db getTech] findLayer M6]
+  set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $m6]}]
+  if {$layer_rule ne "NULL" && [$layer_rule getWidth] % (2 * [$m6 getWidth]) == 0} {
+    $layer_rule setWidth [$m6 getWidth]
     foreach net [$block getNets] {
       if {[$net getNonDefaultRule] eq $rule} {
         lappend ruled [$net getName]

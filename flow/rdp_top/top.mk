@@ -29,7 +29,7 @@ top-cts top-grt top-route top-final top-eco top-signoff top-clocks top-clocks-fa
 # Runs a script in openroad with every setting of the top flow in its environment, logged in $(2).
 top_openroad = $(TOP_ORFS) --eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
 # The same in the ECO's flow variant, whose results are the final ones.
-top_openroad_final = $(TOP_ORFS) FLOW_VARIANT=eco \
+top_openroad_final = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 	--eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
 
 # Skips a stage whose stamp matches the content of its inputs and settings, else runs it and stamps it.
@@ -62,9 +62,9 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
-TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 flow/rdp_top/eco.tcl flow/rdp_top/global_route.tcl \
+TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
-TOP_ECO_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
+TOP_ECO_FINAL_INPUTS = flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-signoff \
 	top-clocks top-clocks-fails top-image top-final-image top-early top-times top-clean
@@ -153,32 +153,44 @@ top-final: top-route
 # scan ports is the one nearest the mean clock arrival at every loaded corner. The result is a flow variant
 # of its own, eco, with its own final views and GDS and a copy of the synthesized netlist, since sign-off
 # reads both from one folder.
-TOP_ECO_DIR = $(TOP_WORK)/eco
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/eco
-TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/eco
-TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/rdp_top/eco
-# $(1) session, $(2) corners
-top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_ECO_DIR) \
-	TOP_ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb TOP_ECO_PARASITICS=$(CURDIR)/$(TOP_ECO_DIR)/signoff/parasitics \
-	$(call top_openroad,$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_ECO_DIR)/$(1).log) CORNERS='$(2)'
+# A second round repairs what the first round's own route left, on sign-off's extraction of its result. The
+# top's final views are the second round's.
+TOP_ECO_SETUP_MARGIN = 20
+TOP_ECO_HOLD_MARGIN = 15
+TOP_ECO_VARIANT = eco2
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/rdp_top/$(TOP_ECO_VARIANT)
+# $(1) session, $(2) corners, $(3) round, $(4) results of the database it repairs
+top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_ECO_INPUT=$(CURDIR)/$(4)/6_final.odb \
+	TOP_ECO_PARASITICS=$(CURDIR)/$(TOP_WORK)/$(3)/signoff/parasitics \
+	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(call top_openroad,$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) CORNERS='$(2)'
+
+# $(1) round, $(2) results of the database it repairs; the round's results are the flow variant $(1).
+define top_eco_round
+	$(call top_stage,$(1),$(TOP_STAMPS)/$(3).sha256 $(TOP_ECO_INPUTS),$(TOP_WORK)/results/asap7/rdp_top/$(1)/6_1_fill.odb,\
+		rm -rf $(TOP_WORK)/$(1) $(TOP_WORK)/results/asap7/rdp_top/$(1) \
+		&& mkdir -p $(TOP_WORK)/$(1) $(TOP_WORK)/results/asap7/rdp_top/$(1) \
+		&& signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only parasitics -D lane_views=$(TOP_LANE_VIEWS) \
+			-D results=$(2) --out $(TOP_WORK)/$(1)/signoff \
+		&& $(call top_eco_session,func,slow fast,$(1),$(2)) \
+		&& $(call top_eco_session,shift_fast,fast,$(1),$(2)) \
+		&& $(call top_eco_session,shift_slow,slow,$(1),$(2)) \
+		&& $(call top_eco_session,setup,slow fast,$(1),$(2)) \
+		&& $(call top_eco_session,route,slow fast,$(1),$(2)) \
+		&& cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/asap7/rdp_top/$(1)/ \
+		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/rdp_top/$(1)/5_route.sdc \
+		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/rdp_top/$(1)/6_1_fill.sdc \
+		&& cp $(TOP_WORK)/$(1)/route.odb $(TOP_WORK)/results/asap7/rdp_top/$(1)/6_1_fill.odb)
+	$(call top_stage,$(1)_final,$(TOP_STAMPS)/$(1).sha256 $(TOP_ECO_FINAL_INPUTS),$(TOP_WORK)/results/asap7/rdp_top/$(1)/6_final.gds,\
+		$(TOP_ORFS) FLOW_VARIANT=$(1) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdp_top/final_names.tcl \
+			do-6_final.sdc do-6_report do-gds)
+endef
 
 top-eco: top-final
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_RESULTS)/6_1_fill.odb,\
-		rm -rf $(TOP_ECO_DIR) $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_DIR) $(TOP_ECO_RESULTS) \
-		&& signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only parasitics -D lane_views=$(TOP_LANE_VIEWS) \
-			-D results=$(TOP_RESULTS) --out $(TOP_ECO_DIR)/signoff \
-		&& $(call top_eco_session,func,slow fast) \
-		&& $(call top_eco_session,shift_fast,fast) \
-		&& $(call top_eco_session,shift_slow,slow) \
-		&& $(call top_eco_session,setup,slow fast) \
-		&& $(call top_eco_session,route,slow fast) \
-		&& cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/ \
-		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc \
-		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc \
-		&& cp $(TOP_ECO_DIR)/route.odb $(TOP_ECO_RESULTS)/6_1_fill.odb)
-	$(call top_stage,eco_final,$(TOP_ECO_FINAL_INPUTS),$(TOP_ECO_RESULTS)/6_final.gds,\
-		$(TOP_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rdp_top/final_names.tcl \
-			do-6_final.sdc do-6_report do-gds)
+	$(call top_eco_round,eco,$(TOP_RESULTS),final)
+	$(call top_eco_round,eco2,$(TOP_WORK)/results/asap7/rdp_top/eco,eco_final)
 
 # CLOCK REPORT
 # Insertion and skew of core_clk over the top's registers, the SRAM pins and the partitions' registers (pin

@@ -143,11 +143,15 @@ figure parasitics.partially_annotated_drivers [llength $partial] {} max 0 [join 
 
 # CONSTRAINTS
 # The flat SDC (the top's, with each partition's crossings under its instance name) is read on the flat
-# netlist. Every warning counts, so an object that matches nothing is a miss. The derates are set again
-# to the 5% that sign-off uses.
+# netlist. Every warning counts, so an object that matches nothing is a miss. In shift, scan_en is held at
+# the scan flops rather than the port, or the registers behind clock gates go untimed (shift_gates.sdc).
+# The derates are set again to the 5% that sign-off uses.
 section "CONSTRAINTS"
 set ::clock_tree_built 1
 set sdc_warnings [strict constraints [list read_sdc $sdc]]
+if {$mode eq "shift"} {
+  incr sdc_warnings [strict constraints [list read_sdc [file join [file dirname [info script]] shift_gates.sdc]]]
+}
 figure constraints.warnings $sdc_warnings {} max 0
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

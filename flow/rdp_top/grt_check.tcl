@@ -8,6 +8,9 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$mode eq "shift"} {
+  read_sdc [file join [file dirname [info script]] .. shift_gates.sdc]
+}
 estimate_parasitics -global_routing
 
 proc worst_slack_ps {scene side} {

@@ -13,6 +13,9 @@ source $::env(FASTROUTE_TCL)
 source [file join $flow_dir global_route.tcl]
 set ::clock_tree_built 1
 read_sdc [file normalize [file join $flow_dir .. .. constraints rdp_top_$mode.sdc]]
+if {$mode eq "shift"} {
+  read_sdc [file join $flow_dir .. shift_gates.sdc]
+}
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -10,6 +10,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints rdp_top_shift.sdc]]
+read_sdc [file join [file dirname [info script]] .. shift_gates.sdc]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SKIP_GATE_CLONING) 1

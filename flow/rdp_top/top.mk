@@ -55,10 +55,10 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 flow/rdp_top/scan_stitch.tcl f
 TOP_CHECK_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/check.tcl \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/clock_tree.tcl flow/rdp_top/post_cts.tcl \
-	flow/rdp_top/clock_arrivals.tcl flow/rdp_lane/scan_reorder.tcl flow/rdp_top/shift_hold.tcl \
+	flow/rdp_top/clock_arrivals.tcl flow/rdp_lane/scan_reorder.tcl flow/rdp_top/shift_hold.tcl flow/shift_gates.sdc \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/flow.sdc
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp_top/grt_hold.tcl flow/rdp_top/grt_setup.tcl \
-	flow/rdp_top/grt_check.tcl \
+	flow/rdp_top/grt_check.tcl flow/shift_gates.sdc \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)

@@ -127,6 +127,26 @@ proc worst_sink_slew {net} {
   return $worst
 }
 
+# A driver that is over the limit at its largest size stands too far from its registers (a gate copied for
+# a channel whose registers spread over the column, run 013): a buffer at their centre drives them.
+proc clock_leaf_buffer {net} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set xs 0.0
+  set ys 0.0
+  set sinks [get_pins -of_objects $net -filter "direction==input"]
+  foreach pin $sinks {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set name eco_clock_leaf_[incr ::clock_leaf_count]
+  insert_buffer -net [get_full_name $net] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$xs / [llength $sinks] / $units}] [expr {$ys / [llength $sinks] / $units}]]
+  return [get_nets ${name}_net]
+}
+set clock_leaf_count 0
+
 # Each clock gate or leaf buffer whose worst sink slew at SS is over the limit takes the next size in its
 # family, one at a time, until it meets the limit or the family ends. A larger size only moves the cell's
 # right edge, and legalize() finds it room.
@@ -137,6 +157,8 @@ proc repair_clock_leaves {} {
     {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   }
   set resized 0
+  set leaves 0
+  set far {}
   set unmet {}
   foreach pin [get_pins -hierarchical */CLK] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -164,10 +186,23 @@ proc repair_clock_leaves {} {
       incr resized
     }
     if {[worst_sink_slew $net] > $::clock_slew_limit_ss} {
-      lappend unmet [format "%s %s %.1f ps" $name [get_property $inst ref_name] [worst_sink_slew $net]]
+      lappend far [list $name $inst $net]
     }
   }
-  log_step "clock leaves: $resized size steps"
+
+  # The sizes above leave the estimator out of step, so it is reloaded before any buffer goes in.
+  if {$far ne {}} {
+    load_parasitics
+  }
+  foreach entry $far {
+    lassign $entry name inst net
+    set leaf [clock_leaf_buffer $net]
+    incr leaves
+    if {[worst_sink_slew $leaf] > $::clock_slew_limit_ss} {
+      lappend unmet [format "%s %s %.1f ps" $name [get_property $inst ref_name] [worst_sink_slew $leaf]]
+    }
+  }
+  log_step "clock leaves: $resized size steps, $leaves leaf buffers"
   foreach line $unmet {
     log_step "clock leaf still over $::clock_slew_limit_ss ps at SS: $line"
   }
@@ -237,15 +272,21 @@ if {$step eq "setup"} {
 }
 
 if {$step eq "route"} {
-  # A trunk rule of an even multiple of M6's minimum width drew pieces under 641 nm long that M6.W.3
-  # forbids (run 011). Such a rule keeps the minimum width and double spacing on M6, and its nets are
-  # routed again; on M7 it is unchanged.
+  # A trunk rule of an even multiple of a layer's minimum width draws short pieces across the layer's
+  # direction that the deck forbids (M6.W.3 in run 011, M7.W.3 in run 013). On such a layer the rule keeps
+  # the minimum width and double spacing, and its nets are routed again.
   set rule [$block findNonDefaultRule clock_trunk]
   set ruled {}
-  set m6 [[$db getTech] findLayer M6]
-  set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $m6]}]
-  if {$layer_rule ne "NULL" && [$layer_rule getWidth] % (2 * [$m6 getWidth]) == 0} {
-    $layer_rule setWidth [$m6 getWidth]
+  set narrowed 0
+  foreach name {M6 M7} {
+    set layer [[$db getTech] findLayer $name]
+    set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] % (2 * [$layer getWidth]) == 0} {
+      $layer_rule setWidth [$layer getWidth]
+      incr narrowed
+    }
+  }
+  if {$narrowed} {
     foreach net [$block getNets] {
       if {[$net getNonDefaultRule] eq $rule} {
         lappend ruled [$net getName]

@@ -121,3 +121,12 @@ Runs
      - not reported (incremental)
      - stale guides: 481 after the second pass, then DRT-1231; guides of the changed nets anew: 460 after the third, unfinished
      - not extracted
+   * - 013
+     - ``rdp_top``
+     - sign-off of the first ECO round, FAIL (drc, electrical; slack and clocks open)
+     - -42.3 (func, SS)
+     - -884.3
+     - -76.8 (shift, SS); -8.7 (func, FF)
+     - 0 (changed nets)
+     - 2 (M7.W.3); 0 (router)
+     - 6,210.6 (standard cells)

@@ -12,8 +12,8 @@ INTEGRATION_FLAT_DIR ?= build/flat_timing
 INTEGRATION_TOP_SIGNOFF ?= build/signoff/rdp_top
 INTEGRATION_LANE_SIGNOFF ?= build/signoff/rdp_lane
 
-.PHONY: integration integration-layout integration-gray integration-power integration-ir integration-fails
-integration: integration-layout integration-gray integration-power integration-ir
+.PHONY: integration integration-layout integration-gray integration-power integration-ir integration-ports integration-fails
+integration: integration-layout integration-gray integration-power integration-ir integration-ports
 
 integration-layout integration-power integration-fails: TOP_LANE_VIEW_STAGE = routed
 integration-layout integration-power integration-fails: NUM_CORES = $(INTEGRATION_THREADS)
@@ -71,10 +71,17 @@ integration-ir:
 		signoff/rdp_top.toml > $(INTEGRATION_WORK)/integration_ir.rst
 	cp $(INTEGRATION_WORK)/integration_ir.rst $(INTEGRATION_DOC)/
 
+# PORT BUDGETS
+# The worst functional slack at each port budget, at SS and FF, from sign-off's timing tables, for the README.
+integration-ports:
+	mkdir -p $(INTEGRATION_WORK)
+	$(PYTHON) flow/integration/port_table.py $(INTEGRATION_TOP_SIGNOFF) > $(INTEGRATION_WORK)/ports.md
+	cat $(INTEGRATION_WORK)/ports.md
+
 # EXPECTED FAILURES
 # Each generator gets one bad input and must stop, naming it: a flat timing report without lane 5, a
-# sign-off report without its IR check, an unfinished power report, a missing database, and the partition
-# on the top's activity. The cases read the reports of the last integration-power run.
+# sign-off report without its IR check, an unfinished power report, a missing database, the partition on
+# the top's activity, and timing tables without the FF corner. The cases read the reports of the last integration-power run.
 INTEGRATION_CASES = $(INTEGRATION_WORK)/cases
 integration-fails:
 	rm -rf $(INTEGRATION_CASES) && mkdir -p $(INTEGRATION_CASES)/flat $(INTEGRATION_CASES)/power
@@ -105,4 +112,9 @@ integration-fails:
 		constraints/rdp_lane_func.sdc,,$(INTEGRATION_CASES)) > /dev/null; then \
 		echo "integration-fails: the partition on the top's activity passed"; exit 1; fi
 	grep -F "of the pins carry the workload's activity" $(INTEGRATION_CASES)/power_rdp_lane_slow.txt
-	@echo "integration-fails: all five faults caught"
+	mkdir -p $(INTEGRATION_CASES)/ports/timing/func/SS
+	ln -s $(abspath $(INTEGRATION_TOP_SIGNOFF))/timing/func/SS/sta.tsv $(INTEGRATION_CASES)/ports/timing/func/SS/sta.tsv
+	@if $(PYTHON) flow/integration/port_table.py $(INTEGRATION_CASES)/ports > /dev/null 2> $(INTEGRATION_CASES)/ports.log; then \
+		echo "integration-fails: timing tables without FF passed"; exit 1; fi
+	grep -F 'no timing table at' $(INTEGRATION_CASES)/ports.log
+	@echo "integration-fails: all six faults caught"

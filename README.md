@@ -54,11 +54,15 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   `xcheck-fails`).
 - Stage targets of each level: `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff`, and
   `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-signoff`. A stage reruns only when the
-  content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`): it has `signoff run --only
-  parasitics` extract the routed top, repairs clock slew, port buffers, slew, setup and hold in both modes on those parasitics,
-  routes the changed nets again and writes the final views and GDS in the flow variant `eco`. Its detailed route has not yet
-  finished without an error (run 012), so sign-off and the project's checks still read the routed top of `top-final`.
-  `make model` runs the Murphi models of the channel protocol.
+  content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`) in two rounds. Each round has
+  `signoff run --only parasitics` extract the routed top, repairs port buffers, clock leaf slew, slew, setup and hold in both
+  modes on those parasitics, routes the changed nets again and writes its final views and GDS in a flow variant of its own
+  (`eco`, then `eco2`). Sign-off and the project's own checks read the second round's routed top.
+- `make views` writes the hand-off views of both levels into `build/views/rdp_lane/` and `build/views/rdp_top/` (GDS, LEF,
+  Liberty per corner and mode, netlist, sign-off's SPEF per corner, SDC per mode) and reads every view back (`views-check`,
+  with `views-check-fails`). `make integration` rebuilds the generated tables of the integration notes
+  (`doc/integration.rst`) and the port budget table below, with `integration-fails`.
+- `make model` runs the Murphi models of the channel protocol.
 
 ## Layout
 

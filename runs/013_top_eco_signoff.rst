@@ -66,6 +66,23 @@ Sign-off
 
 The clock report read the flow's own final SPEF for this run. Since commit 1fb52a3 it reads sign-off's extraction.
 
+Worst path of each mode and corner (sign-off's timing tables):
+
+.. code-block:: text
+
+   func SS setup -42.3 ps  core_reset_n$_DFF_P_/QN -> u_channel1.u_read_buffer.release_odd[1]$_SDFFE_PN0P_/D
+   func SS hold +18.2 ps  u_channel2.u_deskew.g_window[2].stored_due[5]$_DFF_P_/QN -> u_channel2.u_deskew.g_window[1].stored_due[5]$_DFF_P_/SI
+   func TT setup +109.0 ps  rr0_ready -> u_channel0.u_read_buffer.u_odd_sram.u_macro/ce_in
+   func TT hold +9.2 ps  u_channel1.u_deskew.g_lane[0].u_check.measured_offset[5]$_SDFFE_PN0P_/QN -> u_status.measured_offset_q[17]$_DFF_P_/D
+   func FF setup +164.2 ps  rr1_ready -> u_channel1.u_read_buffer.u_odd_sram.u_macro/ce_in
+   func FF hold -8.7 ps  u_channel1.u_read_buffer.g_slot[51].stored_tag[0]$_DFF_P_/QN -> u_channel2.u_read_buffer.even_error[29]$_DFFE_PP_/SI
+   shift SS setup +916.2 ps  lane_rst_n -> u_lane0/lane_rst_n
+   shift SS hold -76.8 ps  scan_in[26] -> u_channel3.u_read_buffer.g_slot[60].stored_tag[0]$_DFF_P_/SI
+   shift TT setup +915.8 ps  lane_rst_n -> u_lane0/lane_rst_n
+   shift TT hold -60.3 ps  scan_in[26] -> u_channel3.u_read_buffer.g_slot[60].stored_tag[0]$_DFF_P_/SI
+   shift FF setup +913.9 ps  lane_rst_n -> u_lane0/lane_rst_n
+   shift FF hold -49.6 ps  scan_in[26] -> u_channel3.u_read_buffer.g_slot[60].stored_tag[0]$_DFF_P_/SI
+
 Diagnosis
 ---------
 

@@ -301,7 +301,32 @@ if {$step eq "route"} {
       lappend touched $name
     }
   }
-  log_step "[llength $touched] nets to route again, [llength $ruled] of them under the trunk's rule"
+
+  # An unchanged net on a pin that the detailed router found without an access point once it had ripped the
+  # net up (DRT-1231) is routed again too, from new guides. The file TOP_ECO_REROUTE_PINS lists such pins.
+  set stuck 0
+  set pin_names {}
+  if {[info exists ::env(TOP_ECO_REROUTE_PINS)] && $::env(TOP_ECO_REROUTE_PINS) ne ""} {
+    set file [open $::env(TOP_ECO_REROUTE_PINS)]
+    set pin_names [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}]
+    close $file
+  }
+  foreach pin_name $pin_names {
+    lassign [split $pin_name /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+      utl::error FLW 942 "ECO: no pin $pin_name to route again."
+    }
+    set net_name [[[$inst findITerm $term_name] getNet] getName]
+    if {$net_name ni $touched} {
+      lappend touched $net_name
+      incr stuck
+    }
+  }
+  log_step "[llength $touched] nets to route again, [llength $ruled] of them under the trunk's rule, $stuck for pins without access"
 
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose

@@ -62,7 +62,7 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
-TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl \
+TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl $(wildcard flow/rdp_top/eco*_reroute_pins.txt) \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_ECO_FINAL_INPUTS = flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 
@@ -161,8 +161,12 @@ TOP_ECO_VARIANT = eco2
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/rdp_top/$(TOP_ECO_VARIANT)
+# A round's detailed route can find a pin of an unchanged net without an access point (DRT-1231); the
+# round's file of such pins has those nets routed again as well.
+top_eco_pins = $(wildcard $(CURDIR)/flow/rdp_top/$(1)_reroute_pins.txt)
 # $(1) session, $(2) corners, $(3) round, $(4) results of the database it repairs
 top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_ECO_INPUT=$(CURDIR)/$(4)/6_final.odb \
+	TOP_ECO_REROUTE_PINS='$(call top_eco_pins,$(3))' \
 	TOP_ECO_PARASITICS=$(CURDIR)/$(TOP_WORK)/$(3)/signoff/parasitics \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(call top_openroad,$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) CORNERS='$(2)'

@@ -8,11 +8,9 @@ FLAT_LANE_RESULTS = $(LANE_RESULTS)
 FLAT_TOP_RESULTS = $(TOP_ECO_RESULTS)
 FLAT_LANE_ODB = $(FLAT_LANE_RESULTS)/6_final.odb
 FLAT_TOP_ODB = $(FLAT_TOP_RESULTS)/6_final.odb
-# Sign-off's own extraction, which sets the cuts' resistance before it extracts. OpenRCX with the flow's
-# settings read the top's setup at SS 93 ps better on run 011. The kit has one RC set, so sign-off's SS, TT
-# and FF files are the same.
-FLAT_LANE_PARASITICS = build/signoff/rdp_lane/parasitics/SS.spef
-FLAT_TOP_PARASITICS = $(TOP_SIGNOFF_OUT)/parasitics/SS.spef
+# The final reports' extraction, which matches sign-off's but for the header (runs 007 and 013).
+FLAT_LANE_PARASITICS = $(FLAT_LANE_RESULTS)/6_final.spef
+FLAT_TOP_PARASITICS = $(FLAT_TOP_RESULTS)/6_final.spef
 
 # $(1) ORFS command of the level, $(2) log
 flat_openroad = $(1) NUM_CORES=$(FLAT_THREADS) \

@@ -202,8 +202,8 @@ top-eco: top-final
 # TOP_CLOCK_STAGE picks the database: 4_cts, 5_1_grt or 6_final, which is the ECO's. The second target must see the report
 # fail on a skew limit of 10 ps.
 TOP_CLOCK_STAGE ?= 6_final
-# The final database is timed on sign-off's extraction, as flat timing is.
-top_clock_spef = $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),TOP_CLOCK_SPEF=$(CURDIR)/$(TOP_SIGNOFF_OUT)/parasitics/SS.spef)
+# The final database is timed on its own final SPEF, which matches sign-off's extraction (run 013).
+top_clock_spef = $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),TOP_CLOCK_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.spef)
 top_clock_openroad = $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),$(call top_openroad_final,$(1),$(2)),$(call top_openroad,$(1),$(2)))
 top-clocks:
 	TOP_CLOCK_STAGE=$(TOP_CLOCK_STAGE) $(top_clock_spef) \

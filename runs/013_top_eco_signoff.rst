@@ -107,4 +107,18 @@ A second ECO round on this database (run 014, commits d9d4cb1 to 7d3c83a) holds 
 session, and in flat timing. It repairs with margins of 20 ps for setup and 15 ps for hold. It puts a buffer at the registers'
 centre for a clock driver that is still over the limit at its largest size, and it narrows the rule on M7 as well.
 
-Not run on this database: flat timing, the scan shift simulation and the four-state check.
+Own checks
+----------
+
+- ``make flat-timing`` on this database (``FLAT_TOP_RESULTS`` set to the ``eco`` variant): FAIL, 14 misses. Setup -56.6 ps on
+  ``core_clk`` and -7.0 ps on ``cfg_clk`` at SS, func hold -8.7 ps at FF, shift hold -78.2 ps at SS and -64.1 ps at FF,
+  insertion 602.7 ps, partition pins 452.2 to 492.9 ps. The Gray pointers (123.1 ps and 32.3 ps at SS), the ``lane_rclk`` trees,
+  the partitions' ``core_clk`` trees (107.2 ps) and the SLVT share (10.6%) pass, as in run 011.
+- ``make scan-check-top`` on this database: SCAN PASS, 36 chains, 26,805 flops, in 1,126 s.
+- The four-state check runs on RTL and was not repeated.
+
+Partition release run
+---------------------
+
+``signoff run signoff/rdp_lane.toml --release`` on the partition of run 007 (its inputs have not changed since) gave
+``SIGNOFF PASS rdp_lane: 28 passed`` in about 20 min on four threads, with the recorded figures matching runs/signoff.csv.

@@ -6,13 +6,16 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-![Routed top (run 011): eight lane partitions along the south edge, eight SRAMs above them](runs/011_top.png)
+![Routed top after the first post-route ECO round (run 013): eight lane partitions along the south edge, eight SRAMs above them](runs/013_top.png)
 
-**The design is not signed off.** The partition `rdp_lane` gives SIGNOFF PASS (run 007). The top `rdp_top` is routed to GDS on
-the routed partition's views and has a full `signoff run` (run 011): its verdict is OPEN, with misses in slack, slew, clock slew
-and one drawing rule, each listed in `signoff/pending` with its figure. A post-route ECO that repairs them on sign-off's own
-parasitics is scripted (run 012), but its detailed route has not finished, so no routed database carries it yet. The RTL is frozen at commit 8151e96 (see the
-specification, RTL freeze). The table says what each target stands at and which run measured it.
+**The design is not signed off.** The partition `rdp_lane` gives SIGNOFF PASS (run 007), and PASS again with `signoff run
+--release` on the same layout. The top `rdp_top` is routed to GDS on the routed partition's views and repaired by a scripted
+post-route ECO on sign-off's own parasitics. Its best routed database, the first ECO round's (run 013), gives SIGNOFF FAIL on two
+M7.W.3 markers and 12 pins of slew, with setup, hold and clock slew open; every miss is listed in `signoff/pending` with its figure
+and cause. The root cause of most of them is the `core_clk` trunk, which routes on M4 and M5 instead of M6 and M7, so the clock
+reaches the channels' registers later and more unevenly than the tree was balanced for. A second ECO round is scripted (run 014)
+and its route had not finished when these figures were written. The RTL is frozen at commit 8151e96 (see the specification, RTL
+freeze). The table says what each target stands at and which run measured it; the figures of run 013 come from commit 491f444.
 
 ## Targets
 
@@ -23,19 +26,37 @@ specification, RTL freeze). The table says what each target stands at and which 
 | no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass | pass | bench `skew` seeds 1 and 2 |
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 100% and 85%; partition 93.3% and 100% by the top bench | `signoff --only mutants`, in CI; run 007 |
-| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF) | runs/007_lane_signoff.rst |
-| top setup, SS, func | no violation | -14.2 ps, 7 endpoints (sign-off, partition views); -23.3 ps flat | runs/011_top_signoff.rst |
-| top hold, FF and shift | no violation | func FF -3.8 ps; shift -82.5 ps at SS, -48.2 ps at FF (240 endpoints) | runs/011_top_signoff.rst |
-| PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | constrained | in the SDCs; early sign-off of both levels passes | CI |
-| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 615.6 ps (miss) and 83.0 ps at SS, routed; port to partition pin 465 to 505 ps against 445 (miss) | run 011, `make top-clocks` and flat timing |
-| partition `core_clk` tree | 150 ps | 107.2 ps at SS, worst of eight, timed flat | run 011 flat timing |
-| `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 280.5 ps and 58.3 ps at SS from the top's port, capture registers 42.2 ps early | run 011 flat timing |
-| Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | 123.1 and 32.3 ps at SS, 65.3 and 18.8 ps at FF, all eight lanes timed flat | run 011 flat timing; `make lane-gray`, run 007 |
-| static IR drop | 0.8% partition, 2.2% top | 0.21% VDD, 0.22% VSS (partition, run 007); 1.51% VDD, 1.66% VSS (top, run 011) | runs 007 and 011 |
-| SLVT share | at most 25% | 8.0% partition, 10.6% top (routed) | run 011 flat timing |
-| scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains (26,805 flops) pass | `make scan-check`, run 011 |
+| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF); PASS with `--release` | runs/007_lane_signoff.rst; release run in run 013's record |
+| top setup, SS, func | no violation | -42.3 ps, 33 endpoints (sign-off, partition views); -56.6 ps flat (run 011 before the ECO: -14.2 ps) | runs/013_top_eco_signoff.rst |
+| top hold, FF and shift | no violation | func FF -8.7 ps (7 endpoints); shift -76.8 ps at SS, -49.6 ps at FF (6 and 98 endpoints); flat -78.2 and -64.1 ps | runs/013_top_eco_signoff.rst |
+| PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | no violation at the ports | worst at SS: `rrC_ready` -8.3 ps, `axi_*` inputs -7.0 ps; all others met (table below) | run 013 sign-off |
+| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 602.7 ps (miss) and 86.3 ps at SS, routed; port to partition pin 451 to 493 ps against 445 (miss) | run 013, `make top-clocks` and flat timing |
+| register clock slew at TT | at most 60 ps | 114.3 ps on 22 of 7,761 top register clock pins (miss; 93.1 ps on 1,277 in run 011) | run 013 sign-off |
+| slew, every pin at SS, TT and FF | at most 320 ps | 12, 4 and 1 pins over, worst 524.2 ps at SS on the gates behind `scan_clk` and `scan_mode` (miss) | run 013 sign-off |
+| die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,950.4 and 53,407.6 um2 | runs 007 and 013 sign-off |
+| partition `core_clk` tree | 150 ps | 107.2 ps at SS, worst of eight, timed flat | runs 011 and 013 flat timing |
+| `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 280.5 ps and 58.3 ps at SS from the top's port | runs 011 and 013 flat timing |
+| Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | 123.1 and 32.3 ps at SS, 65.3 and 18.8 ps at FF, all eight lanes timed flat | runs 011 and 013 flat timing; `make lane-gray`, run 007 |
+| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.51% VDD, 1.72% VSS (top); 1.73% and 1.94% added | runs 007 and 013, `make integration-ir` |
+| SLVT share | at most 25% | 8.0% partition, 10.6% top (routed) | run 013 flat timing |
+| scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains (26,805 flops) pass | `make scan-check`, runs 011 and 013 |
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck` |
-| cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,272 at synthesis; 6,597 and 40,964 placed and routed | run 011; the specification, Sizes and limits |
+| cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,272 at synthesis; 6,597 and 41,290 placed and routed | run 013; the specification, Sizes and limits |
+
+### Port budgets
+
+The worst functional slack at each port group, from sign-off's timing tables of run 013 (`make integration-ports`). A port group's
+input figure is the worst endpoint whose worst path starts at one of its ports, and its output figure the worst of its ports.
+
+| ports | budget | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
+|---|---|---|---|---|---|
+| `phyN_*` | 375 ps in | +205.2 | +88.5 | +381.8 | +40.8 |
+| `riC_*` inputs | 470 ps in | +12.1 | +31.8 | +205.7 | +4.0 |
+| `riC_ready` | 515 ps out | +170.2 | +139.8 | +273.0 | +77.0 |
+| `rrC_ready` | 470 ps in | -8.3 | +49.9 | +164.2 | +5.6 |
+| `rrC_*` outputs | 515 ps out | +137.0 | +89.8 | +274.5 | +30.9 |
+| `axi_*` inputs | 845 ps in | -7.0 | +41.0 | +373.6 | +3.6 |
+| `axi_*` outputs | 845 ps out | +684.4 | +195.6 | +845.8 | +95.1 |
 
 ## Using it
 
@@ -80,31 +101,29 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 ## Open items
 
-`signoff/pending` lists what is open. In short:
+`signoff/pending` lists what is open, each with its best figure and cause. In short:
 
-- The top's `core_clk` trunk, split and taps route on M4 and M5, not on M6 and M7 with the wide rule as planned: OpenROAD's
+- The top's `core_clk` trunk, split and taps route on M4 and M5, not on M6 and M7 with the wide rule as planned. OpenROAD's
   global router gives one layer range to every clock net that drives no register, and held to M6 and M7 it did not clear its
-  overflow. The trunk is slower for it, so `core_clk` reaches the top's registers about 90 ps later than the tree was balanced
-  for: insertion 615.6 ps (595 allowed) and partition pins up to 505 ps (445). That shift against `cfg_clk` and the scan inputs
-  leaves the top's setup (-14.2 ps) and hold (func FF -3.8 ps, shift up to -82.5 ps) misses of run 011. The next run needs the
-  trunk, split and taps drawn on M6 and M7 before global routing, or `cfg_clk` and the port budgets balanced again on the routed
-  trunk.
-- The post-route ECO (`make top-eco`, run 012) repairs the routed top on sign-off's own parasitics: in its sessions func setup
-  at SS went from -14.2 to +5.9 ps and func hold at FF from -3.8 to +8.5 ps; shift hold reached +10.0 ps at FF and +12.7 ps at
-  SS in its own sessions, and was not timed again after the last (functional setup) session; the seven bare lane chain inputs and
-  `scan_clk` got buffers; and 440 size steps on clock gates and leaf buffers brought every register clock pin but one (75.2 ps)
-  to 75 ps or less at SS, where sign-off judges 60 ps at TT, which these sessions do not load. Its first detailed routes of the
-  1,419 changed nets ran on stale guides, because an incremental global route in a session of its own reroutes no net, and
-  stopped in their third pass on a pin without an access point (DRT-1231). The route session now gives the changed nets to the
-  global router as its list of nets to route; that route passed the point of the error and had 460 violations after its third
-  pass when this session ended, unfinished. No routed database carries the repair yet, so every figure above is still run 011's.
-- Other misses of run 011, with their causes in its record: the scan inputs' and `scan_mode`'s nets are unbuffered (slew up to
-  1.036 ns, 8 ports without a buffer); the register clock pins see 93.1 ps of slew at TT (60 allowed), mostly behind clock gates
-  that drive 9 to 16 registers as `ICGx3`; the trunk's double-width rule breaks M6.W.3 on short M6 pieces. The ECO above works on
-  all of these. The scan stitch still names port buffers like bus bits; the final stage renames them.
-- `make signoff` runs to the end; the top's sign-off ends OPEN, and the top's clock report and flat timing fail, as listed.
+  overflow (run 009, and a trial on run 011's tree). The trunk is slower for it, so `core_clk` reaches the top's registers later
+  and less evenly than the tree was balanced for: insertion 602.7 ps (595 allowed) and partition pins up to 493 ps (445) in
+  run 013. Most of the setup and hold misses follow from it. A third attempt routes the trunk nets alone on M6 and M7 before the
+  signal route and holds them; it is on trial to global route and is not in the flow yet.
+- The first ECO round (run 013) closed the port buffers and M6.W.3, took the clock slew misses from 1,277 pins to 22 and the
+  shift hold endpoints from 240 to 98, but left setup at -42.3 ps. Its sessions had read +5.9 ps, on placement estimates for the
+  changed nets. The flow also never timed the registers behind clock gates in shift, because OpenSTA passes no clock through a
+  gate whose SE is held at 1; every shift session now holds `scan_en` at the scan flops instead (`flow/shift_gates.sdc`).
+- The second ECO round (run 014) repairs on run 013's extraction with 20 ps of setup and 15 ps of hold margin, buffers the three
+  clock gates that stand too far from their registers and narrows the trunk's rule on M7. Its first detailed route stopped in its
+  third pass on two pins without an access point (DRT-1231); the route was started again with those nets routed anew and had not
+  finished when these figures were written. `make signoff` builds and signs off that round.
+- The scan stitch drives the scan ports' nets with one buffer each, since the flow holds them constant and repair leaves them
+  alone, so the gates behind `scan_clk` and `scan_mode` see 524 ps of slew at SS. A stitch with buffer lines to the loads cleared
+  it on a trial to the tree and is not in the flow yet.
+- `make signoff` runs to the end; the top's sign-off fails, and the top's clock report and flat timing fail, as listed.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
   They cap only the synthesized netlist, which is 5,271 and 35,272 cells, and the specification corrects the planned sizes.
+- Release 1.0 has not been cut: the partition passes `signoff run --release`, the top does not.
 
 Known weaknesses, also in the specification's Known limits and the testbench notes:
 
@@ -113,7 +132,9 @@ Known weaknesses, also in the specification's Known limits and the testbench not
 - Three top mutants survive (two proved to change nothing by argument, one needing 65,535 overflows), and one partition mutant
   shows only in outputs that are not specified while `out_valid` is low. The partition's `burst_avail` in the cycle after a pop
   is checked only by its unit bench, which does not count at a release.
-- The partition's views carry only functional arcs, so the top's shift constraints time the lane chains' scan ports and the
-  PHY inputs against the lane clock ports; only flat timing times them against `scan_clk`, which clocks those registers in shift.
+- The partition's hand-off shift views (`make views`) carry its chains' arcs against `scan_clk`, but the top's shift sign-off
+  still reads the functional views: sign-off keys a macro's Liberty by corner only, and a mode's `vars` are not put into macro
+  paths (`--only macros` then looks for a file named with `$lane_mode`). The top's shift constraints therefore time the lane
+  chains' scan ports and the PHY inputs against the lane clock ports, and only flat timing times them against `scan_clk`.
 - The four-state check runs on RTL, where an unknown branch condition is taken as false, so an X that reaches only a condition
   can pass it.

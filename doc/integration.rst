@@ -10,10 +10,10 @@ beside the AXI4-Lite port, and ``core_clk`` enters at the northeast corner.
 Signals route on M2 to M7 (M5 and below inside the partitions) and the power mesh covers the whole core on M8 and M9, so the block
 leaves no layer free for routing over it.
 
-The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and its last full sign-off run
-(run 011) is OPEN, with the misses listed under Known limits. Every figure below is from the databases of runs 007 and 011 unless
-another run is named. The post-route ECO (run 012) has not yet given a routed database. Once it has, and sign-off has run on it, the
-generated tables are built again with ``make integration INTEGRATION_TOP_ODB=build/rdp_top/results/asap7/rdp_top/eco/6_final.odb``.
+The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and repaired by a
+post-route ECO; its best routed database, the first ECO round's, fails sign-off (run 013) with the misses listed under Known
+limits. Figures below are from runs 007, 011 and 013 as named. The generated tables are built again from another database with
+``make integration INTEGRATION_TOP_ODB=...``.
 
 Outline and macros
 ------------------
@@ -56,7 +56,7 @@ the top's M6 straps join where they cross them. An SRAM's supply bars on M4 are 
 The SoC feeds each rail through the M9 straps at points on a 50 um grid, VDD and VSS columns offset by 22.4 um. The IR limit of 3%
 per rail is shared between the levels, because their drops add: 0.8% in the partition, which is fed over its M5 pins, and 2.2% in
 the top. The drops below are the static sign-off figures on the workload's power at SS, with ideal supplies at the feed points, from
-the partition's sign-off (run 007) and the top's (run 011). The sum adds the worst point of each level, which lie in different
+the partition's sign-off (run 007) and the top's (run 013). The sum adds the worst point of each level, which lie in different
 places, so it is an upper bound. The top's figure rests on the SRAMs' estimated power (see Estimates).
 
 .. include:: integration_ir.rst
@@ -109,7 +109,7 @@ Clocks
 
 ``core_clk`` passes a scan mux beside its port and a buffered trunk to the die's centre line, from which a balanced split feeds
 one tap per channel. Each tap drives its two partitions' ``core_clk`` pins, its SRAM pair and its channel's registers, so the east
-partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 011) are:
+partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 013) are:
 
 .. list-table::
    :header-rows: 1
@@ -120,34 +120,34 @@ partitions are not clocked ahead of the west ones. The routed arrivals from the 
      - FF mean (ps)
      - FF range (ps)
    * - ``core_clk``, top registers (7,520)
-     - 575.9
-     - 532.5 to 615.6
-     - 384.4
-     - 349.5 to 418.8
+     - 555.9
+     - 516.4 to 602.7
+     - 370.1
+     - 338.0 to 409.5
    * - ``core_clk``, SRAM clock pins (8)
-     - 570.5
-     - 556.4 to 590.5
-     - 374.0
-     - 365.4 to 387.6
+     - 556.6
+     - 534.4 to 578.9
+     - 363.2
+     - 347.2 to 378.5
    * - ``core_clk``, partition pins (8)
-     - 488.3
-     - 465.2 to 504.5
-     - 336.1
-     - 316.2 to 349.8
+     - 470.9
+     - 451.3 to 492.0
+     - 322.3
+     - 306.3 to 339.9
    * - ``core_clk``, partition registers
      -
-     - 554.3 to 604.9
+     - 540.3 to 592.4
      -
-     - 370.5 to 411.4
+     - 360.6 to 401.4
    * - ``cfg_clk``, top registers
-     - 508.5
-     - 478.3 to 538.0
-     - 298.2
-     - 271.3 to 322.0
+     - 512.4
+     - 482.1 to 541.7
+     - 300.5
+     - 273.4 to 324.1
 
 The read-issue, read-return and register port budgets count from the mean arrival of their clock at the block's registers, so the
-SoC balances its own registers on these ports against that mean: 575.9 ps at SS and 384.4 ps at FF for ``core_clk``, 508.5 ps and
-298.2 ps for ``cfg_clk``. The skew over the top, the SRAMs and the partitions is 83.0 ps at SS against 100 ps, while the worst
+SoC balances its own registers on these ports against that mean: 555.9 ps at SS and 370.1 ps at FF for ``core_clk``, 512.4 ps and
+300.5 ps for ``cfg_clk``. The skew over the top, the SRAMs and the partitions is 86.3 ps at SS against 100 ps, while the worst
 insertion and the partition pins miss their limits (see Known limits).
 
 ``cfg_clk`` must reach its port with its rising edges aligned with every second rising edge of ``core_clk`` at its port, since the
@@ -157,7 +157,7 @@ that shift carries the block's setup and hold misses between the two clocks.
 
 Each ``lane_rclkN`` runs straight from its pin to the partition above it (9.3 ps at SS) and is muxed with ``scan_clk`` inside. The
 PHY inputs of lane ``N`` are timed against the ``lane_rclkN`` edge at the port that launches them, with an input delay of at most
-375 ps and at least 0 ps. Flat timing of run 011 gives 280.4 ps of insertion and 58.3 ps of skew at SS from the port, with the
+375 ps and at least 0 ps. Flat timing of runs 011 and 013 gives 280.4 ps of insertion and 58.3 ps of skew at SS from the port, with the
 capture registers 42.2 ps ahead of the rest of the tree. ``lane_rclk`` is divided from the read strobe and may stop, and the PHY
 must give these rising edges:
 
@@ -202,7 +202,7 @@ Scan
 The block has 36 chains, shifted on ``scan_clk`` at 200 MHz. ``scan_mode`` high selects ``scan_clk`` at every clock mux, in the top
 and in each partition, and ``scan_en`` high selects the scan input of every scan flop. Both are held low in functional use, as are
 ``scan_clk`` and ``scan_in``. Every chain stays on one clock tree, so it needs no lockup latch. A chain with an odd number of flops
-shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, run 011).
+shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, runs 011 and 013).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ Views
    * - constraints
      - ``LEVEL_MODE.sdc``
 
-The top's views rest on run 011's database until the ECO gives a routed one.
+The top's views are written from the routed top of the last ECO round.
 
 Gray pointer crossings
 ----------------------
@@ -325,11 +325,10 @@ The SRAM has a typical Liberty only, with no slow or fast corner, so every figur
 Known limits
 ------------
 
-- Run 011 is OPEN. Functional setup misses by 14.2 ps at SS (7 endpoints), functional hold by 3.8 ps at FF, and shift hold by up
-  to 82.5 ps (240 endpoints). 22 pins exceed 320 ps of slew at SS, and ``scan_clk`` and seven scan inputs meet logic without a
-  buffer. Register clock pins see up to 93.1 ps of slew at TT against 60 ps, and the trunk's wide rule leaves 8 M6.W.3 markers.
-  The post-route ECO repairs these in its own sessions, but its detailed route has not finished.
-- ``core_clk`` reaches the top's registers in up to 615.6 ps (595 ps allowed) and the partition pins in up to 504.5 ps (445 ps),
+- The top fails sign-off (run 013). Functional setup misses by 42.3 ps at SS (33 endpoints), functional hold by 8.7 ps at FF,
+  and shift hold by up to 76.8 ps (98 endpoints at FF). 12 pins exceed 320 ps of slew at SS, 22 register clock pins see up to
+  114.3 ps of slew at TT against 60 ps, and the trunk's wide rule leaves 2 M7.W.3 markers.
+- ``core_clk`` reaches the top's registers in up to 602.7 ps (595 ps allowed) and the partition pins in up to 492.9 ps (445 ps),
   because the trunk, split and taps route on M4 and M5 instead of M6 and M7.
 - Because the partitions' views carry functional arcs only, the lane chains' scan ports and the PHY inputs are timed against
   ``scan_clk`` in shift only by flat timing.

@@ -40,6 +40,7 @@ define flat_report
 endef
 
 .PHONY: flat-timing flat-timing-placed flat-timing-fails
+flat-timing flat-timing-fails: TOP_LANE_VIEW_STAGE = routed
 flat-timing:
 	$(call flat_report,$(FLAT_WORK),$(FLAT_LANE_ODB),$(FLAT_TOP_ODB),$(FLAT_LANE_PARASITICS),$(FLAT_TOP_PARASITICS),)
 

@@ -73,6 +73,7 @@ views_abstract = session=$(CURDIR)/$(VIEWS_WORK)/$(1)/$(2)_$(3) && results=$$ses
 	&& cp $$results/$(1).lef $(VIEWS)/$(1)/$(1).lef
 
 .PHONY: views views-lane views-top views-check views-check-fails views-clean
+views-top views-check: TOP_LANE_VIEW_STAGE = routed
 views:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory top-eco TOP_LANE_VIEW_STAGE=routed

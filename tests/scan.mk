@@ -8,6 +8,7 @@ SCAN_TOP_ODB ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(TOP_ECO_RESULTS),$(TOP_RE
 scan_run = FLOW_HOME=$(FLOW_HOME) LANE_ODB=$(SCAN_LANE_ODB) TOP_ODB=$(SCAN_TOP_ODB) tests/scan/run.sh
 
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-fails xcheck xcheck-lane xcheck-top xcheck-fails
+scan-check scan-check-top scan-check-fails: TOP_LANE_VIEW_STAGE = routed
 
 # SCAN SHIFT SIMULATION
 # Every chain of the stitched netlist, the partition alone and the top with the partitions' netlists in place.

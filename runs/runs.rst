@@ -130,3 +130,12 @@ Runs
      - 0 (changed nets)
      - 2 (M7.W.3); 0 (router)
      - 6,210.6 (standard cells)
+   * - 014
+     - ``rdp_top``
+     - sign-off of the second ECO round, FAIL on two pending rows with nothing under them; OPEN on setup, slew and clock slew
+     - -28.0 (func, SS)
+     - -468.3
+     - +3.5 (func, FF); +8.3 (shift, FF)
+     - 0 (changed nets)
+     - 0
+     - 6,279.9 (standard cells)

@@ -6,16 +6,18 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-![Routed top after the first post-route ECO round (run 013): eight lane partitions along the south edge, eight SRAMs above them](runs/013_top.png)
+![Routed top after the second post-route ECO round (run 014): eight lane partitions along the south edge, eight SRAMs above them](runs/014_top.png)
 
 **The design is not signed off.** The partition `rdp_lane` gives SIGNOFF PASS (run 007), and PASS again with `signoff run
 --release` on the same layout. The top `rdp_top` is routed to GDS on the routed partition's views and repaired by a scripted
-post-route ECO on sign-off's own parasitics. Its best routed database, the first ECO round's (run 013), gives SIGNOFF FAIL on two
-M7.W.3 markers and 12 pins of slew, with setup, hold and clock slew open; every miss is listed in `signoff/pending` with its figure
-and cause. The root cause of most of them is the `core_clk` trunk, which routes on M4 and M5 instead of M6 and M7, so the clock
-reaches the channels' registers later and more unevenly than the tree was balanced for. A second ECO round is scripted (run 014)
-and its route had not finished when these figures were written. The RTL is frozen at commit 8151e96 (see the specification, RTL
-freeze). The table says what each target stands at and which run measured it; the figures of run 013 come from commit 491f444.
+post-route ECO in two rounds on sign-off's own parasitics. Its routed top of the second round (run 014) meets hold in both modes at
+every corner, every port budget, every drawing rule, LVS, the IR drop and the die area goal, and is open on three rows of
+`signoff/pending`: setup (-28.0 ps at SS, 26 endpoints), slew on the nets behind the constant scan ports (11 pins, 524.8 ps) and
+register clock slew (15 pins, 68.9 ps at TT). The project's clock report and flat timing fail on `core_clk`'s insertion (603.8 ps
+against 595) and partition pins. The root cause of the setup and clock misses is the `core_clk` trunk, which routes on M4 and M5
+instead of M6 and M7, so the clock reaches the channels' registers later and less evenly than the tree was balanced for. The RTL
+is frozen at commit 8151e96 (see the specification, RTL freeze). The table says what each target stands at and which run measured
+it; the figures of run 014 come from commit 150dd7b.
 
 ## Targets
 
@@ -26,37 +28,37 @@ freeze). The table says what each target stands at and which run measured it; th
 | no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass | pass | bench `skew` seeds 1 and 2 |
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 100% and 85%; partition 93.3% and 100% by the top bench | `signoff --only mutants`, in CI; run 007 |
-| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF); PASS with `--release` | runs/007_lane_signoff.rst; release run in run 013's record |
-| top setup, SS, func | no violation | -42.3 ps, 33 endpoints (sign-off, partition views); -56.6 ps flat (run 011 before the ECO: -14.2 ps) | runs/013_top_eco_signoff.rst |
-| top hold, FF and shift | no violation | func FF -8.7 ps (7 endpoints); shift -76.8 ps at SS, -49.6 ps at FF (6 and 98 endpoints); flat -78.2 and -64.1 ps | runs/013_top_eco_signoff.rst |
-| PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | no violation at the ports | worst at SS: `rrC_ready` -8.3 ps, `axi_*` inputs -7.0 ps; all others met (table below) | run 013 sign-off |
-| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 602.7 ps (miss) and 86.3 ps at SS, routed; port to partition pin 451 to 493 ps against 445 (miss) | run 013, `make top-clocks` and flat timing |
-| register clock slew at TT | at most 60 ps | 114.3 ps on 22 of 7,761 top register clock pins (miss; 93.1 ps on 1,277 in run 011) | run 013 sign-off |
-| slew, every pin at SS, TT and FF | at most 320 ps | 12, 4 and 1 pins over, worst 524.2 ps at SS on the gates behind `scan_clk` and `scan_mode` (miss) | run 013 sign-off |
-| die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,950.4 and 53,407.6 um2 | runs 007 and 013 sign-off |
-| partition `core_clk` tree | 150 ps | 107.2 ps at SS, worst of eight, timed flat | runs 011 and 013 flat timing |
+| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF); PASS with `--release` | runs/007_lane_signoff.rst; the release run in run 013's record |
+| top setup, SS, func | no violation | -28.0 ps, 26 endpoints (sign-off, partition views); -38.3 ps flat (before the ECO, run 011: -14.2 ps) | runs/014_top_eco2_signoff.rst |
+| top hold, FF and shift | no violation | met in sign-off: func +3.5 ps at FF, shift +8.3 ps at FF; flat timing misses shift hold on lane chain outputs (-64.7 ps at FF, 6 endpoints) | runs/014_top_eco2_signoff.rst |
+| PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | no violation at the ports | all met, worst +3.5 ps (`axi_*` inputs, hold at FF) (table below) | run 014 sign-off |
+| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 603.8 ps (miss) and 82.8 ps at SS, routed; port to partition pin 456 to 495 ps against 445 (miss) | run 014, `make top-clocks` and flat timing |
+| register clock slew at TT | at most 60 ps | 68.9 ps on 15 of 7,761 top register clock pins (miss; 93.1 ps on 1,277 in run 011) | run 014 sign-off |
+| slew, every pin at SS, TT and FF | at most 320 ps | 11, 4 and 1 pins over, worst 524.8 ps at SS on the gates behind `scan_clk` and `scan_mode` (miss) | run 014 sign-off |
+| die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,950.4 and 53,407.6 um2 | runs 007 and 014 sign-off |
+| partition `core_clk` tree | 150 ps | 107.2 ps at SS, worst of eight, timed flat | runs 011 to 014 flat timing |
 | `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 280.5 ps and 58.3 ps at SS from the top's port | runs 011 and 013 flat timing |
 | Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | 123.1 and 32.3 ps at SS, 65.3 and 18.8 ps at FF, all eight lanes timed flat | runs 011 and 013 flat timing; `make lane-gray`, run 007 |
-| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.51% VDD, 1.72% VSS (top); 1.73% and 1.94% added | runs 007 and 013, `make integration-ir` |
-| SLVT share | at most 25% | 8.0% partition, 10.6% top (routed) | run 013 flat timing |
-| scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains (26,805 flops) pass | `make scan-check`, runs 011 and 013 |
+| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.51% VDD, 1.71% VSS (top); 1.73% and 1.93% added | runs 007 and 014, `make integration-ir` |
+| SLVT share | at most 25% | 8.0% partition, 10.6% top (routed) | runs 013 and 014 flat timing |
+| scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains (26,805 flops) pass | `make scan-check`, runs 011, 013 and 014 |
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck` |
-| cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,272 at synthesis; 6,597 and 41,290 placed and routed | run 013; the specification, Sizes and limits |
+| cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,272 at synthesis; 6,597 and 42,174 placed and routed | run 014; the specification, Sizes and limits |
 
 ### Port budgets
 
-The worst functional slack at each port group, from sign-off's timing tables of run 013 (`make integration-ports`). A port group's
+The worst functional slack at each port group, from sign-off's timing tables of run 014 (`make integration-ports`). A port group's
 input figure is the worst endpoint whose worst path starts at one of its ports, and its output figure the worst of its ports.
 
 | ports | budget | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
 |---|---|---|---|---|---|
 | `phyN_*` | 375 ps in | +205.2 | +88.5 | +381.8 | +40.8 |
-| `riC_*` inputs | 470 ps in | +12.1 | +31.8 | +205.7 | +4.0 |
-| `riC_ready` | 515 ps out | +170.2 | +139.8 | +273.0 | +77.0 |
-| `rrC_ready` | 470 ps in | -8.3 | +49.9 | +164.2 | +5.6 |
-| `rrC_*` outputs | 515 ps out | +137.0 | +89.8 | +274.5 | +30.9 |
-| `axi_*` inputs | 845 ps in | -7.0 | +41.0 | +373.6 | +3.6 |
-| `axi_*` outputs | 845 ps out | +684.4 | +195.6 | +845.8 | +95.1 |
+| `riC_*` inputs | 470 ps in | +16.2 | +84.9 | +205.0 | +28.8 |
+| `riC_ready` | 515 ps out | +165.8 | +138.0 | +269.9 | +75.8 |
+| `rrC_ready` | 470 ps in | +8.2 | +67.3 | +159.6 | +25.3 |
+| `rrC_*` outputs | 515 ps out | +134.8 | +90.1 | +274.6 | +31.3 |
+| `axi_*` inputs | 845 ps in | +41.1 | +40.8 | +405.1 | +3.5 |
+| `axi_*` outputs | 845 ps out | +684.4 | +195.5 | +845.8 | +95.1 |
 
 ## Using it
 
@@ -106,24 +108,25 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 - The top's `core_clk` trunk, split and taps route on M4 and M5, not on M6 and M7 with the wide rule as planned. OpenROAD's
   global router gives one layer range to every clock net that drives no register, and held to M6 and M7 it did not clear its
   overflow (run 009, and a trial on run 011's tree). The trunk is slower for it, so `core_clk` reaches the top's registers later
-  and less evenly than the tree was balanced for: insertion 602.7 ps (595 allowed) and partition pins up to 493 ps (445) in
-  run 013. Most of the setup and hold misses follow from it. A third attempt routes the trunk nets alone on M6 and M7 before the
-  signal route and holds them; it is on trial to global route and is not in the flow yet.
-- The first ECO round (run 013) closed the port buffers and M6.W.3, took the clock slew misses from 1,277 pins to 22 and the
-  shift hold endpoints from 240 to 98, but left setup at -42.3 ps. Its sessions had read +5.9 ps, on placement estimates for the
-  changed nets. The flow also never timed the registers behind clock gates in shift, because OpenSTA passes no clock through a
-  gate whose SE is held at 1; every shift session now holds `scan_en` at the scan flops instead (`flow/shift_gates.sdc`).
-- The second ECO round (run 014) repairs on run 013's extraction with 20 ps of setup and 15 ps of hold margin, buffers the three
-  clock gates that stand too far from their registers and narrows the trunk's rule on M7. Its first detailed route stopped in its
-  third pass on two pins without an access point (DRT-1231); the route was started again with those nets routed anew and had not
-  finished when these figures were written. `make signoff` builds and signs off that round.
-- The scan stitch drives the scan ports' nets with one buffer each, since the flow holds them constant and repair leaves them
-  alone, so the gates behind `scan_clk` and `scan_mode` see 524 ps of slew at SS. A stitch with buffer lines to the loads cleared
-  it on a trial to the tree and is not in the flow yet.
-- `make signoff` runs to the end; the top's sign-off fails, and the top's clock report and flat timing fail, as listed.
+  and less evenly than the tree was balanced for: insertion 603.8 ps (595 allowed) and partition pins up to 495 ps (445) in
+  run 014. The remaining setup miss follows from it. A third attempt routes the trunk nets alone on M6 and M7 before the signal
+  route and holds them; it was worked on a trial copy to global route and is not in the flow.
+- The post-route ECO ran two rounds. The first (run 013) closed the port buffers and M6.W.3 and most clock slew, but left setup at
+  -42.3 ps; its sessions had read +5.9 ps on placement estimates for the changed nets. The flow had also never timed the
+  registers behind clock gates in shift, because OpenSTA passes no clock through a gate whose SE is held at 1; every shift session
+  and flat timing now hold `scan_en` at the scan flops instead (`flow/shift_gates.sdc`). The second round (run 014) closed hold in
+  both modes, the port budgets and M7.W.3, and took setup to -28.0 ps. Its first detailed route stopped on two pins without an
+  access point (DRT-1231); their nets are now listed per round and routed anew, and the route then finished clean.
+- The scan stitch drives the scan ports' nets with one buffer each, and both modes hold those ports constant, so neither the
+  flow's repair nor the ECO buffers them: the gates behind `scan_clk` and `scan_mode` see 524.8 ps of slew at SS. A stitch with
+  buffer lines to the loads cleared it on a trial to the tree and is not in the flow, since it has not been routed.
+- Flat timing sees shift hold misses on lane chain outputs (-64.7 ps at FF) that the top's sign-off does not time, because it
+  reads the partitions' functional views (see the weaknesses below).
+- `make signoff` has not been run from a clean checkout since the second ECO round was added; its stages ran one by one in
+  this work folder. The top's sign-off reads OPEN on the rows above, and the top's clock report and flat timing fail.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
   They cap only the synthesized netlist, which is 5,271 and 35,272 cells, and the specification corrects the planned sizes.
-- Release 1.0 has not been cut: the partition passes `signoff run --release`, the top does not.
+- Release 1.0 has not been cut: the partition passes `signoff run --release`, the top is not signed off.
 
 Known weaknesses, also in the specification's Known limits and the testbench notes:
 

@@ -11,9 +11,9 @@ Signals route on M2 to M7 (M5 and below inside the partitions) and the power mes
 leaves no layer free for routing over it.
 
 The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and repaired by a
-post-route ECO; its best routed database, the first ECO round's, fails sign-off (run 013) with the misses listed under Known
-limits. Figures below are from runs 007, 011 and 013 as named. The generated tables are built again from another database with
-``make integration INTEGRATION_TOP_ODB=...``.
+post-route ECO in two rounds; the second round's routed top (run 014) is open on setup, slew and clock slew, as listed under
+Known limits. Figures below are from runs 007, 011 and 014 as named. The generated tables are built again from another database
+with ``make integration INTEGRATION_TOP_ODB=...``.
 
 Outline and macros
 ------------------
@@ -56,7 +56,7 @@ the top's M6 straps join where they cross them. An SRAM's supply bars on M4 are 
 The SoC feeds each rail through the M9 straps at points on a 50 um grid, VDD and VSS columns offset by 22.4 um. The IR limit of 3%
 per rail is shared between the levels, because their drops add: 0.8% in the partition, which is fed over its M5 pins, and 2.2% in
 the top. The drops below are the static sign-off figures on the workload's power at SS, with ideal supplies at the feed points, from
-the partition's sign-off (run 007) and the top's (run 013). The sum adds the worst point of each level, which lie in different
+the partition's sign-off (run 007) and the top's (run 014). The sum adds the worst point of each level, which lie in different
 places, so it is an upper bound. The top's figure rests on the SRAMs' estimated power (see Estimates).
 
 .. include:: integration_ir.rst
@@ -109,7 +109,7 @@ Clocks
 
 ``core_clk`` passes a scan mux beside its port and a buffered trunk to the die's centre line, from which a balanced split feeds
 one tap per channel. Each tap drives its two partitions' ``core_clk`` pins, its SRAM pair and its channel's registers, so the east
-partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 013) are:
+partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 014) are:
 
 .. list-table::
    :header-rows: 1
@@ -120,34 +120,34 @@ partitions are not clocked ahead of the west ones. The routed arrivals from the 
      - FF mean (ps)
      - FF range (ps)
    * - ``core_clk``, top registers (7,520)
-     - 555.9
-     - 516.4 to 602.7
-     - 370.1
-     - 338.0 to 409.5
+     - 558.3
+     - 521.0 to 603.8
+     - 372.0
+     - 341.8 to 411.2
    * - ``core_clk``, SRAM clock pins (8)
-     - 556.6
-     - 534.4 to 578.9
-     - 363.2
-     - 347.2 to 378.5
+     - 558.5
+     - 538.6 to 581.3
+     - 364.4
+     - 350.7 to 379.2
    * - ``core_clk``, partition pins (8)
-     - 470.9
-     - 451.3 to 492.0
-     - 322.3
-     - 306.3 to 339.9
+     - 473.5
+     - 456.2 to 494.0
+     - 324.3
+     - 310.3 to 341.4
    * - ``core_clk``, partition registers
      -
-     - 540.3 to 592.4
+     - 545.3 to 594.4
      -
-     - 360.6 to 401.4
+     - 364.6 to 402.9
    * - ``cfg_clk``, top registers
-     - 512.4
-     - 482.1 to 541.7
-     - 300.5
-     - 273.4 to 324.1
+     - 513.4
+     - 483.1 to 542.5
+     - 301.1
+     - 274.0 to 324.6
 
 The read-issue, read-return and register port budgets count from the mean arrival of their clock at the block's registers, so the
-SoC balances its own registers on these ports against that mean: 555.9 ps at SS and 370.1 ps at FF for ``core_clk``, 512.4 ps and
-300.5 ps for ``cfg_clk``. The skew over the top, the SRAMs and the partitions is 86.3 ps at SS against 100 ps, while the worst
+SoC balances its own registers on these ports against that mean: 558.3 ps at SS and 372.0 ps at FF for ``core_clk``, 513.4 ps and
+301.1 ps for ``cfg_clk``. The skew over the top, the SRAMs and the partitions is 82.8 ps at SS against 100 ps, while the worst
 insertion and the partition pins miss their limits (see Known limits).
 
 ``cfg_clk`` must reach its port with its rising edges aligned with every second rising edge of ``core_clk`` at its port, since the
@@ -202,7 +202,7 @@ Scan
 The block has 36 chains, shifted on ``scan_clk`` at 200 MHz. ``scan_mode`` high selects ``scan_clk`` at every clock mux, in the top
 and in each partition, and ``scan_en`` high selects the scan input of every scan flop. Both are held low in functional use, as are
 ``scan_clk`` and ``scan_in``. Every chain stays on one clock tree, so it needs no lockup latch. A chain with an odd number of flops
-shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, runs 011 and 013).
+shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, runs 011, 013 and 014).
 
 .. list-table::
    :header-rows: 1
@@ -325,13 +325,14 @@ The SRAM has a typical Liberty only, with no slow or fast corner, so every figur
 Known limits
 ------------
 
-- The top fails sign-off (run 013). Functional setup misses by 42.3 ps at SS (33 endpoints), functional hold by 8.7 ps at FF,
-  and shift hold by up to 76.8 ps (98 endpoints at FF). 12 pins exceed 320 ps of slew at SS, 22 register clock pins see up to
-  114.3 ps of slew at TT against 60 ps, and the trunk's wide rule leaves 2 M7.W.3 markers.
-- ``core_clk`` reaches the top's registers in up to 602.7 ps (595 ps allowed) and the partition pins in up to 492.9 ps (445 ps),
+- The top is open in sign-off (run 014). Functional setup misses by 28.0 ps at SS (26 endpoints). Hold passes in both modes at
+  every corner. 11 pins exceed 320 ps of slew at SS, on the nets behind ``scan_clk`` and ``scan_mode``, and 15 register clock
+  pins see up to 68.9 ps of slew at TT against 60 ps.
+- ``core_clk`` reaches the top's registers in up to 603.8 ps (595 ps allowed) and the partition pins in up to 494.9 ps (445 ps),
   because the trunk, split and taps route on M4 and M5 instead of M6 and M7.
-- Because the partitions' views carry functional arcs only, the lane chains' scan ports and the PHY inputs are timed against
-  ``scan_clk`` in shift only by flat timing.
+- The top's shift sign-off reads the partitions' functional views, so the lane chains' scan ports and the PHY inputs are timed
+  against ``scan_clk`` in shift only by flat timing, which misses shift hold by 64.7 ps at FF on six lane chain outputs (run
+  014). The hand-off shift views of the partition carry those arcs.
 - An extra burst inside a gap-free stream is found only at the next gap, and an overflow while the channel flushes is not counted.
 - After a lane reset with a stopped ``lane_rclk``, the write side's synchronized read pointer can be stale for about six lane edges.
   The channel is in its quiet period then and drops lane data anyway.

@@ -238,8 +238,8 @@ plan's figure assumed far more logic per flop than ASAP7 needs for a buffer of f
 its estimate, mostly in the four channels (about 5,500 cells each, with 64 tags, the queue and the window of halves) and the 40
 event counters with their read mux. Neither level is padded or cut. The planned sizes are corrected to about 5,300 cells for the
 partition and 35,000 for the top's own logic, so the whole block is about 78,000 synthesized cells rather than 169,000. Routed
-and repaired by the first post-route ECO round (run 013), with clock trees, repair buffers and taps, the top holds 41,290 standard
-cells and each partition 6,597, 94,066 in all. The sign-off limits
+and repaired by both post-route ECO rounds (run 014), with clock trees, repair buffers and taps, the top holds 42,174 standard
+cells and each partition 6,597, 94,950 in all. The sign-off limits
 keep their planned figures (38,000 and 34,000), which only bound the synthesized netlist from above.
 
 Arrival offset range

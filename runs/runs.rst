@@ -139,3 +139,12 @@ Runs
      - 0 (changed nets)
      - 0
      - 6,279.9 (standard cells)
+   * - 015
+     - ``rdp_top``
+     - trial to global route: trunk routed alone on M6 and M7, clock leaves sized, scan port buffer lines
+     - +8.8 (global route check, SS)
+     - not reported
+     - +9.9 (func, FF, global route check)
+     - 0
+     - not routed
+     - not reported

@@ -50,20 +50,25 @@ proc clock_root {port} {
   }
 }
 
-# A clock gate with up to 16 registers drives them itself, at a size that holds the clock slew. A larger
-# one drives a leaf buffer for each 16 registers, in bands by height. The tree builder is kept off gated
-# nets, because it splits a gate whose registers lie apart and leaves the copy without a tree.
-proc gate_leaves {gate} {
+# A clock gate with up to the given number of registers drives them itself. A larger one drives a leaf
+# buffer for each such number of registers, in bands across the longer side of their spread. The tree
+# builder is kept off gated nets, because it splits a gate whose registers lie apart and leaves the copy
+# without a tree.
+proc gate_leaves {gate limit} {
   global block gate_master leaf_master units
   $gate swapMaster $gate_master
   set net [[$gate findITerm GCLK] getNet]
   set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-  if {[llength $loads] <= 16} {
+  if {[llength $loads] <= $limit} {
     return 0
   }
-  set loads [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $loads]
-  set groups [expr {int(ceil([llength $loads] / 16.0))}]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}}} $axis] $loads]
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
   set size [expr {int(ceil([llength $loads] / double($groups)))}]
   for {set index 0} {$index < $groups} {incr index} {
     set members [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
@@ -202,7 +207,7 @@ foreach pin $gate_pins {
 # From the mux at the northeast corner west through the north band, the rows between the SRAMs' north edges
 # and the read ports, to the die's centre line. The lane band was the first choice, but the partitions'
 # north-edge pins fill it with horizontal wires, and the router dropped the trunk's wide rule there. A single
-# buffer drives the whole run: on M6 at double width 200 um costs less than a repeater would.
+# buffer drives the whole run: on M6 at five times the minimum width 200 um costs less than a repeater would.
 set core [$block getCoreArea]
 set core_top [expr {[$core yMax] / double($units)}]
 set core_right [expr {[$core xMax] / double($units)}]
@@ -214,19 +219,25 @@ set sram_top [expr {[lindex [dict get [lindex [dict get $floorplan channels] 0] 
 set band_y [expr {$sram_top + $::env(TOP_NORTH_BAND) / 2.0}]
 set centre_x [expr {([lindex $columns 0] + [lindex $columns 3]) / 2.0}]
 
+# The trunk and centre buffers sit two levels, and the halves one level, above the taps, each level five
+# rows up, so that the wide wires of the trunk, the split and the halves, whose spans overlap along the band,
+# run on rows of their own. On one row the global router had put two of them where only one fits, and the
+# detailed router moved the trunk down to M4.
+set level 1.35
 $core_mux setLocation [dbu [expr {$core_right - 4.0}]] [dbu [expr {$core_top - 1.5}]]
-set net [clock_buffer core_trunk_buffer [expr {$core_right - 6.0}] $band_y $core_root core_trunk]
+set net [clock_buffer core_trunk_buffer [expr {$core_right - 6.0}] [expr {$band_y + 2 * $level}] $core_root \
+  core_trunk]
 set trunk_nets [list $net]
 
 # BALANCED SPLIT
 # The centre buffer feeds one buffer in the middle of each half, and each of those the taps of its two
 # channels, so every tap sits at the same wire length and buffer count from the centre.
-set centre [clock_buffer core_split_buffer $centre_x $band_y $net core_split]
+set centre [clock_buffer core_split_buffer $centre_x [expr {$band_y + 2 * $level}] $net core_split]
 lappend trunk_nets $centre
 set halves {}
 foreach half {west east} first {0 2} {
   set x [expr {([lindex $columns $first] + [lindex $columns [expr {$first + 1}]]) / 2.0}]
-  set half_net [clock_buffer core_split_buffer_$half $x $band_y $centre core_split_$half]
+  set half_net [clock_buffer core_split_buffer_$half $x [expr {$band_y + $level}] $centre core_split_$half]
   lappend trunk_nets $half_net
   dict set halves $first $half_net
   dict set halves [expr {$first + 1}] $half_net
@@ -270,7 +281,7 @@ foreach channel {0 1 2 3} {
   set net [clock_buffer core_gate_buffer_$channel [expr {$x + 2.0}] [expr {$band_y - 1.0}] $tap core_gates_$channel]
   set deep_net ""
   foreach gate [dict get $gates $channel] {
-    if {![gate_leaves $gate]} {
+    if {![gate_leaves $gate 16]} {
       [$gate findITerm CLK] connect $net
       continue
     }
@@ -290,18 +301,128 @@ lassign [clock_root cfg_clk] cfg_mux cfg_root
 lappend cts_nets [$cfg_root getName]
 foreach iterm [$cfg_root getITerms] {
   if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    gate_leaves [$iterm getInst]
+    gate_leaves [$iterm getInst] 16
   }
 }
 set cfg_pin_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
 $cfg_mux setLocation [expr {[$cfg_pin_box xMin] - [dbu 4.0]}] [$cfg_pin_box yMin]
 
 # NON-DEFAULT RULE
-# Trunk, split and tap nets run with double width and double spacing on M6 and M7.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Trunk, split and tap nets run on M6 and M7 at five times the minimum width. The kit takes a wide M6 or M7
+# wire only at an odd multiple of the minimum that spans an odd number of tracks (M6.W.3 and M6.W.4, and the
+# tech LEF's width table), so 0.064 um broke M6.W.3 and 0.160 um spans three tracks. The spacing is the
+# LEF's for wide wires on these layers.
+create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.072 M7 0.072}
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
+
+# CLOCK LEAF SIZES
+# Every clock gate and every leaf buffer under a gate takes the next size of its family until its worst
+# sink reads at most TOP_CLOCK_LEAF_SLEW ps at SS on the placement estimate, with the leaf wires on M2 and
+# M3, where they route. A gate that misses the slew at the largest size, because its registers lie far
+# apart, drives them through two leaf buffers instead and hangs from its channel's root for such gates. The
+# tree above the gates is not built yet, so each gate's own clock pin is given the 40 ps that the tree
+# builder's leaves deliver, and sizing first lets the tree builder see the final pin loads. The gates'
+# family ends in LVT and SLVT, because held to RVT the slowest gates set their branch's arrival and the
+# skew grows.
+proc sink_slew {inst} {
+  set worst 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+proc size_leaf {inst} {
+  set families {
+    {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+      ICGx8DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_SL}
+    {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  }
+  set family {}
+  foreach candidate $families {
+    if {[[$inst getMaster] getName] in $candidate} {
+      set family $candidate
+    }
+  }
+  set index [lsearch $family [[$inst getMaster] getName]]
+  set steps 0
+  while {[sink_slew $inst] > $::env(TOP_CLOCK_LEAF_SLEW) && $index >= 0 && $index + 1 < [llength $family]} {
+    incr index
+    $inst swapMaster [[ord::get_db] findMaster [lindex $family $index]]
+    incr steps
+  }
+  return $steps
+}
+
+proc leaf_drivers {} {
+  global block
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ([string match *_leaf_* [$inst getName]] && [string match BUF* $master])} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -layers {M2 M3}
+estimate_parasitics -placement
+set gate_clock_pins [lmap inst [leaf_drivers] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {sta::find_pin "[$inst getName]/CLK"} else continue
+}]
+foreach scene {slow fast} {
+  set_assigned_transition -scene $scene 40 $gate_clock_pins
+}
+set steps 0
+foreach inst [leaf_drivers] {
+  incr steps [size_leaf $inst]
+}
+
+set spread {}
+foreach inst [leaf_drivers] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [sink_slew $inst] > $::env(TOP_CLOCK_LEAF_SLEW)} {
+    lappend spread $inst
+  }
+}
+foreach gate $spread {
+  set loads [llength [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue}]]
+  gate_leaves $gate [expr {int(ceil($loads / 2.0))}]
+  dict for {channel members} $gates {
+    if {$gate ni $members} continue
+    set deep_net [$block findNet core_deep_gates_$channel]
+    if {$deep_net eq "NULL"} {
+      set deep_net [clock_buffer core_deep_gate_buffer_$channel [expr {[lindex $columns $channel] + 4.0}] \
+        [expr {$band_y - 1.0}] [$block findNet core_tap_$channel] core_deep_gates_$channel]
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $deep_net
+  }
+  foreach inst [concat [list $gate] [lmap leaf [$block getInsts] {
+      if {[string match "[$gate getName]_leaf_*" [$leaf getName]]} {set leaf} else continue}]] {
+    incr steps [size_leaf $inst]
+  }
+  puts [format "Clock tree: %s drives its %d registers through leaf buffers." [$gate getName] $loads]
+}
+
+set worst 0.0
+foreach inst [leaf_drivers] {
+  set worst [expr {max($worst, [sink_slew $inst])}]
+}
+puts [format "Clock tree: %d size steps on %d clock gates and leaf buffers, worst sink %.1f ps at SS." $steps \
+  [llength [leaf_drivers]] $worst]
+sta::remove_delay_slew_annotations
+unset_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
 
 detailed_placement
 foreach name {core_mux cfg_mux} {
@@ -309,17 +430,17 @@ foreach name {core_mux cfg_mux} {
   puts [format "Clock tree: %s at (%.1f, %.1f) um." [$inst getName] \
     {*}[lmap value [$inst getLocation] {expr {$value / double($units)}}]]
 }
-puts [format "Clock tree: trunk to x = %.1f um at y = %.1f um, taps at x = %s um." $centre_x $band_y \
-  [join [lmap column $columns {format %.1f $column}] ", "]]
+puts [format "Clock tree: trunk to x = %.1f um at y = %.1f um, taps at x = %s um." $centre_x \
+  [expr {$band_y + 2 * $level}] [join [lmap column $columns {format %.1f $column}] ", "]]
 foreach channel {0 1 2 3} {
   puts [format "Clock tree: tap %d feeds %d registers and %d clock gates." $channel \
     [llength [dict get $registers $channel]] [llength [dict get $gates $channel]]]
 }
 
 # TREE BUILDER
-# Clock wires are estimated as M6, 12 ohm/um, instead of the platform's 51: the trunk runs on M6 and M7 and
-# is most of the clock wire, while the tree builder's short leaf nets matter less.
-set_wire_rc -clock -layer M6
+# The tree builder sizes its clusters and levels with the clock wire RC, which is set to M2 and M3, where its
+# leaf nets route. Its upper levels route on M4 to M7.
+set_wire_rc -clock -layers {M2 M3}
 # The tree builder splits -clk_nets at spaces and looks each name up as the database spells it.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L -clk_nets [join $cts_nets " "]]
 puts "Clock tree: [llength $cts_nets] nets for the tree builder."

@@ -74,7 +74,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/supplies.tcl
 
 # SCAN
-# The top's own flops, about 6,800 on core_clk and 240 on cfg_clk, fill chains 24 to 35.
+# The top's own flops, about 7,500 on core_clk and 240 on cfg_clk, fill chains 24 to 35.
 export TOP_SCAN_CHAINS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk cfg_clk
 export TOP_SCAN_FIRST_CHAIN = 24
 
@@ -90,6 +90,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
+# Clock gates and leaf buffers are sized until every register clock pin reads at most this slew, in ps at SS
+# on the placement estimate. The clock plan derives it from sign-off's 60 ps at TT.
+export TOP_CLOCK_LEAF_SLEW = 70
 
 # REPAIR
 # Hold is repaired with 10 ps in hand at both corners, which flat timing of the hierarchy and extraction
@@ -98,6 +101,12 @@ export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
 
 # ROUTING
+# The trunk nets are routed alone on M6 and M7 before the global route, and held as special nets through the
+# detailed route. The routing session sees the routed trunk without wire, so the stock repair at global
+# routing is skipped there and done by trunk_retrim.tcl in a session of its own.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_release.tcl

@@ -55,12 +55,15 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 flow/rdp_top/scan_stitch.tcl f
 TOP_CHECK_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/check.tcl \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/clock_tree.tcl flow/rdp_top/post_cts.tcl \
-	flow/rdp_top/clock_arrivals.tcl flow/rdp_lane/scan_reorder.tcl flow/rdp_top/shift_hold.tcl flow/shift_gates.sdc \
+	flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_balance.tcl flow/rdp_top/clock_arrivals.tcl \
+	flow/rdp_lane/scan_reorder.tcl flow/rdp_top/shift_hold.tcl flow/shift_gates.sdc \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/flow.sdc
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp_top/grt_hold.tcl flow/rdp_top/grt_setup.tcl \
-	flow/rdp_top/grt_check.tcl flow/shift_gates.sdc \
+	flow/rdp_top/grt_check.tcl flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_route.tcl flow/rdp_top/trunk_retrim.tcl \
+	flow/rdp_top/trunk_balance.tcl flow/rdp_top/clock_arrivals.tcl flow/shift_gates.sdc \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_hold.tcl \
+	flow/rdp_top/trunk_release.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl $(wildcard flow/rdp_top/eco*_reroute_pins.txt) \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
@@ -120,11 +123,14 @@ top-cts: top-place
 		$(TOP_ORFS) do-cts \
 		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/shift_hold.tcl,$(CURDIR)/$(TOP_LOGS)/4_2_shift_hold.log))
 
+# The trunk is routed first, in the stage's own hook. The branch balance, cfg_clk and the stock repair then
+# run on the routed trunk in a session of their own, since the routing session sees the trunk without wire.
 # Hold is repaired on the sign-off constraints of each mode, then functional setup without removing buffers.
 # Detailed routing waits for the global route check: no overflow, setup nearly met, hold met.
 top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_1_grt.odb,\
 		$(TOP_ORFS) do-5_1_grt \
+		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/trunk_retrim.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_retrim.log) \
 		&& TOP_CHECK_MODE=func $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_func.log) \
 		&& TOP_CHECK_MODE=shift $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_shift.log) \
 		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_setup.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_setup.log) \

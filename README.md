@@ -105,25 +105,29 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 `signoff/pending` lists what is open, each with its best figure and cause. In short:
 
-- The top's `core_clk` trunk, split and taps route on M4 and M5, not on M6 and M7 with the wide rule as planned. OpenROAD's
-  global router gives one layer range to every clock net that drives no register, and held to M6 and M7 it did not clear its
-  overflow (run 009, and a trial on run 011's tree). The trunk is slower for it, so `core_clk` reaches the top's registers later
-  and less evenly than the tree was balanced for: insertion 603.8 ps (595 allowed) and partition pins up to 495 ps (445) in
-  run 014. The remaining setup miss follows from it. A third attempt routes the trunk nets alone on M6 and M7 before the signal
-  route and holds them; it was worked on a trial copy to global route and is not in the flow.
+- The top's `core_clk` trunk, split and taps route on M4 and M5 in every routed top so far, not on M6 and M7 with the wide rule
+  as planned. OpenROAD's global router gives one layer range to every clock net that drives no register, and held to M6 and M7
+  it did not clear its overflow (run 009, and a trial on run 011's tree). The trunk is slower for it, so `core_clk` reaches the
+  top's registers later and less evenly than the tree was balanced for: insertion 603.8 ps (595 allowed) and partition pins up
+  to 495 ps (445) in run 014. The remaining setup miss follows from it. The flow now routes the trunk nets alone on M6 and M7
+  at 0.160 um before the signal route, holds them through the detailed route and balances the branches again on the routed
+  trunk (commit 8d9f2c0). On a trial from run 011's placement (run 015) the trunk lay 96 to 100% on M6 and M7 at global route,
+  with insertion 499.9 ps and partition pins 366 to 371 ps; that tree has not been routed in detail or signed off.
 - The post-route ECO ran two rounds. The first (run 013) closed the port buffers and M6.W.3 and most clock slew, but left setup at
   -42.3 ps; its sessions had read +5.9 ps on placement estimates for the changed nets. The flow had also never timed the
   registers behind clock gates in shift, because OpenSTA passes no clock through a gate whose SE is held at 1; every shift session
   and flat timing now hold `scan_en` at the scan flops instead (`flow/shift_gates.sdc`). The second round (run 014) closed hold in
   both modes, the port budgets and M7.W.3, and took setup to -28.0 ps. Its first detailed route stopped on two pins without an
   access point (DRT-1231); their nets are now listed per round and routed anew, and the route then finished clean.
-- The scan stitch drives the scan ports' nets with one buffer each, and both modes hold those ports constant, so neither the
-  flow's repair nor the ECO buffers them: the gates behind `scan_clk` and `scan_mode` see 524.8 ps of slew at SS. A stitch with
-  buffer lines to the loads cleared it on a trial to the tree and is not in the flow, since it has not been routed.
+- In the routed tops so far the scan stitch drove the scan ports' nets with one buffer each, and both modes hold those ports
+  constant, so neither the flow's repair nor the ECO buffers them: the gates behind `scan_clk` and `scan_mode` see 524.8 ps of
+  slew at SS. The stitch now builds buffer lines to the loads, named without bus indices (commit 8d9f2c0); on a trial to the
+  tree the worst scan net read 163 ps at SS (run 015), not yet routed.
 - Flat timing sees shift hold misses on lane chain outputs (-64.7 ps at FF) that the top's sign-off does not time, because it
   reads the partitions' functional views (see the weaknesses below).
 - `make signoff` has not been run from a clean checkout since the second ECO round was added; its stages ran one by one in
-  this work folder. The top's sign-off reads OPEN on the rows above, and the top's clock report and flat timing fail.
+  this work folder. From commit 8d9f2c0 it builds the top with the trunk route and the new stitch of run 015, which no routed
+  database carries yet, so its figures will differ from runs 013 and 014. The top's sign-off reads OPEN on the rows above, and the top's clock report and flat timing fail.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
   They cap only the synthesized netlist, which is 5,271 and 35,272 cells, and the specification corrects the planned sizes.
 - Release 1.0 has not been cut: the partition passes `signoff run --release`, the top is not signed off.

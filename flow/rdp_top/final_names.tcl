@@ -1,9 +1,9 @@
 # INSTANCE NAMES
-# Sourced before the final views are written. The scan stitch names each scan port's buffer after the
-# port's bit, as scan_in_buffer[35]. Extracted, such a name reads back as a bit of a bus, so the SPEF's
-# pins on these buffers matched no instance: sign-off's power and IR analysis stopped on them, and 48 nets
-# around them went unannotated in run 011. Every instance whose name ends in an index is renamed here,
-# with the index after an underscore, before the database, DEF, netlist and SPEF are written.
+# An instance named like a bus bit (scan_in_buffer[35], as the stitch named its port buffers up to run 014)
+# reads back from the SPEF as a bit of a bus, so the SPEF's pins on it match no instance: sign-off's power and
+# IR analysis stopped on them, and 48 nets around them went unannotated in run 011. The stitch now names its
+# buffers without an index, and any such name left is renamed here, with the index after an underscore,
+# before the database, DEF, netlist and SPEF are written.
 set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {

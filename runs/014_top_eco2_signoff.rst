@@ -117,6 +117,8 @@ Own checks
   hold, the Gray pointers, the ``lane_rclk`` trees and the SLVT share pass.
 - ``make scan-check-top``: SCAN PASS, 36 chains, 26,805 flops.
 - ``make top-clocks``: FAIL on insertion and partition pins as above.
+- ``make views-top`` and ``make views-check`` on this top: every view of both levels reads back (0 misses in each mode, both
+  GDS files open); ``make integration-fails``: all six faults caught.
 
 Diagnosis
 ---------

@@ -185,6 +185,7 @@ SIGNOFF_STEPS = lane-signoff lane-gray top-signoff top-clocks flat-timing scan-c
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory views-lane
 	$(MAKE) --no-print-directory top-eco TOP_LANE_VIEW_STAGE=routed
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		$(MAKE) --no-print-directory $$step TOP_LANE_VIEW_STAGE=routed || failed="$$failed $$step"; \

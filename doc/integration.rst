@@ -182,7 +182,8 @@ inactive.
      - effect on traffic in flight
    * - ``core_rst_n``
      - north, beside ``core_clk``
-     - ``core_clk``, once at the top, then one register stage to every core-domain register
+     - ``core_clk``, once at the top, then one register stage to every core-domain register, in five copies (one for each channel
+       with its two partitions, one for the status counters)
      - reads in flight are dropped with no return, and ``riC_ready`` stays low for 149 cycles after release
    * - ``lane_rst_n``
      - east

@@ -272,6 +272,10 @@ Clocks and resets
   skew 80 ps within the partition. The capture registers take an early branch.
 - Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock. The core reset is
   synchronized once at the top and sent to every core-domain register through one register stage, so all leave reset in the same cycle.
+  That stage has five copies, each fed from the synchronizer: one for each channel, which serves the channel's top logic and its two
+  partitions, and one for the status counters. Each is placed with its loads, so that no one register drives the whole die. Synthesis
+  would merge the copies as equivalent registers; the flow holds them apart. Reason: in the routed tops of runs 013 and 014 the worst
+  setup paths (-42.3 and -28.0 ps at SS) started at the one register of that stage and ended in channel 1, across the die.
   Apart from the synchronizers, registers reset synchronously, because ASAP7's scan flops have no asynchronous reset.
 
 Known limits

@@ -76,8 +76,8 @@ views_abstract = session=$(CURDIR)/$(VIEWS_WORK)/$(1)/$(2)_$(3) && results=$$ses
 views-top views-check: TOP_LANE_VIEW_STAGE = routed
 views:
 	$(MAKE) --no-print-directory lane-final
-	$(MAKE) --no-print-directory top-eco TOP_LANE_VIEW_STAGE=routed
 	$(MAKE) --no-print-directory views-lane
+	$(MAKE) --no-print-directory top-eco TOP_LANE_VIEW_STAGE=routed
 	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory views-check
 

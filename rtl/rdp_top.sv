@@ -126,7 +126,13 @@ module rdp_top
   logic                              core_clock;
   logic                              cfg_clock;
   logic                              core_reset_sync_n;
-  logic                              core_reset_n;     // synchronous core reset for every core register
+  // The synchronous core reset, one copy for each channel (its top logic and its two partitions) and one for
+  // the top logic outside the channels
+  logic                              core_reset_ch0_n;
+  logic                              core_reset_ch1_n;
+  logic                              core_reset_ch2_n;
+  logic                              core_reset_ch3_n;
+  logic                              core_reset_top_n;
   logic                              cfg_reset_n;
 
   logic [LANES-1:0]                  lane_burst_avail;
@@ -188,10 +194,16 @@ module rdp_top
     .rst_sync_n(core_reset_sync_n)
   );
 
-  // One stage after the synchronizer feeds the top and all eight partitions,
-  // so every core register leaves reset in the same cycle.
+  // The stage after the synchronizer has five copies, each fed from the synchronizer, so that every core
+  // register still leaves reset in the same cycle while no one register drives the whole die: one for each
+  // channel, which serves its top logic and its two partitions, and one for the status counters. Synthesis
+  // would merge them as equivalent registers; the flow holds them apart.
   always_ff @(posedge core_clock) begin
-    core_reset_n <= core_reset_sync_n;
+    core_reset_ch0_n <= core_reset_sync_n;
+    core_reset_ch1_n <= core_reset_sync_n;
+    core_reset_ch2_n <= core_reset_sync_n;
+    core_reset_ch3_n <= core_reset_sync_n;
+    core_reset_top_n <= core_reset_sync_n;
   end
 
   rdp_reset_sync u_cfg_reset_sync (
@@ -215,7 +227,7 @@ module rdp_top
     .phy_dmi(phy0_dmi),
     .phy_valid(phy0_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch0_n),
     .flush(channel_flush[0]),
     .pop(channel_pop[0]),
     .pop_mode(channel_pop_mode[0]),
@@ -243,7 +255,7 @@ module rdp_top
     .phy_dmi(phy1_dmi),
     .phy_valid(phy1_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch0_n),
     .flush(channel_flush[0]),
     .pop(channel_pop[0]),
     .pop_mode(channel_pop_mode[0]),
@@ -271,7 +283,7 @@ module rdp_top
     .phy_dmi(phy2_dmi),
     .phy_valid(phy2_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch1_n),
     .flush(channel_flush[1]),
     .pop(channel_pop[1]),
     .pop_mode(channel_pop_mode[1]),
@@ -299,7 +311,7 @@ module rdp_top
     .phy_dmi(phy3_dmi),
     .phy_valid(phy3_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch1_n),
     .flush(channel_flush[1]),
     .pop(channel_pop[1]),
     .pop_mode(channel_pop_mode[1]),
@@ -327,7 +339,7 @@ module rdp_top
     .phy_dmi(phy4_dmi),
     .phy_valid(phy4_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch2_n),
     .flush(channel_flush[2]),
     .pop(channel_pop[2]),
     .pop_mode(channel_pop_mode[2]),
@@ -355,7 +367,7 @@ module rdp_top
     .phy_dmi(phy5_dmi),
     .phy_valid(phy5_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch2_n),
     .flush(channel_flush[2]),
     .pop(channel_pop[2]),
     .pop_mode(channel_pop_mode[2]),
@@ -383,7 +395,7 @@ module rdp_top
     .phy_dmi(phy6_dmi),
     .phy_valid(phy6_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch3_n),
     .flush(channel_flush[3]),
     .pop(channel_pop[3]),
     .pop_mode(channel_pop_mode[3]),
@@ -411,7 +423,7 @@ module rdp_top
     .phy_dmi(phy7_dmi),
     .phy_valid(phy7_valid),
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch3_n),
     .flush(channel_flush[3]),
     .pop(channel_pop[3]),
     .pop_mode(channel_pop_mode[3]),
@@ -434,7 +446,7 @@ module rdp_top
   // CHANNEL 0
   rdp_channel u_channel0 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch0_n),
     .scan_en(scan_en),
     .ri_valid(ri0_valid),
     .ri_tag(ri0_tag),
@@ -475,7 +487,7 @@ module rdp_top
   // CHANNEL 1
   rdp_channel u_channel1 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch1_n),
     .scan_en(scan_en),
     .ri_valid(ri1_valid),
     .ri_tag(ri1_tag),
@@ -516,7 +528,7 @@ module rdp_top
   // CHANNEL 2
   rdp_channel u_channel2 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch2_n),
     .scan_en(scan_en),
     .ri_valid(ri2_valid),
     .ri_tag(ri2_tag),
@@ -557,7 +569,7 @@ module rdp_top
   // CHANNEL 3
   rdp_channel u_channel3 (
     .core_clk(core_clock),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_ch3_n),
     .scan_en(scan_en),
     .ri_valid(ri3_valid),
     .ri_tag(ri3_tag),
@@ -637,7 +649,7 @@ module rdp_top
   // STATUS COUNTERS
   rdp_status u_status (
     .clk(core_clock),
-    .rst_n(core_reset_n),
+    .rst_n(core_reset_top_n),
     .lane_out_valid(lane_out_valid),
     .lane_out_corrected(lane_out_corrected),
     .lane_out_uncorrectable(lane_out_uncorrectable),

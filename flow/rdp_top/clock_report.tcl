@@ -21,9 +21,10 @@ if {$stage eq "6_final"} {
   estimate_parasitics -global_routing
   set parasitics "global route"
 } else {
-  set_wire_rc -clock -layer M6
-  estimate_parasitics -placement
-  set parasitics "placement (clock wires as M6)"
+  source [file join [file dirname [info script]] trunk_nets.tcl]
+  source [file join [file dirname [info script]] trunk_balance.tcl]
+  clock_estimate
+  set parasitics "placement (trunk on M6/M7 at its rule, other clock nets on M4/M5)"
 }
 
 # LIMITS

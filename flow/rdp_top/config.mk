@@ -38,6 +38,8 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 938
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Holds the core reset's five last-stage copies apart (synth_keep.tcl).
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
 
 # FLOORPLAN
 # Bands around the partition row and the SRAM row, in um. floorplan.py derives the outline from them and from the

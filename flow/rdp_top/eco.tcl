@@ -259,7 +259,9 @@ if {$step eq "shift_fast" || $step eq "shift_slow"} {
   if {$step eq "shift_fast"} {
     repair_design -slew_margin $::env(SLEW_MARGIN)
   }
+  set cells_before [llength [$block getInsts]]
   repair_timing_helper -hold
+  log_step "hold repair in shift: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
   legalize $masters_before
   report_slack "after repair"
 }
@@ -328,6 +330,18 @@ if {$step eq "route"} {
   }
   log_step "[llength $touched] nets to route again, [llength $ruled] of them under the trunk's rule, $stuck for pins without access"
 
+  # TRUNK HELD
+  # The trunk, split and tap nets keep the wires that the flow routed alone on M6 and M7. They are held as
+  # special nets through both routes, as in the flow's own detailed route, and released for extraction.
+  source [file join $flow_dir trunk_nets.tcl]
+  set trunk [trunk_nets]
+  foreach net $trunk {
+    if {[$net getName] in $touched} {
+      utl::error FLW 943 "ECO: the trunk net [$net getName] changed or lies under a narrowed rule; the ECO holds the trunk."
+    }
+    hold_net $net
+  }
+
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
@@ -353,6 +367,11 @@ if {$step eq "route"} {
   set_propagated_clock [all_clocks]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
     -drc_report_iter_step 5 -verbose 1
+  foreach net $trunk {
+    release_net $net
+  }
+  set_trunk_cells $trunk PLACED
+  trunk_layer_report $trunk
   if {![design_is_routed]} {
     utl::error FLW 941 "ECO: nets are left unrouted."
   }

@@ -20,7 +20,15 @@ estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 global_route -start_incremental
+# The record counts the cells that hold repair adds in each mode and stage.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
 repair_timing_helper -hold
+puts [format "HOLD REPAIR %s at the %s: %d cells added; worst setup %.1f -> %.1f ps, hold %.1f -> %.1f ps in this mode" \
+  $mode {global route} [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] \
+  [expr {$setup_before * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$hold_before * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -11,6 +11,7 @@ set report [open $::env(REPORTS_DIR)/clock_balance.txt w]
 puts $report "Placement estimate, after the tree"
 balance_core_clk $report trunk_estimate 0
 balance_cfg_clk $report trunk_estimate
+balance_shift_clk $report trunk_estimate
 close $report
 detailed_placement
 

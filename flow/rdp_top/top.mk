@@ -26,8 +26,20 @@ TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/rdp_lane.lef $(TOP_LANE_VIEWS)/rdp_lane_
 
 top-cts top-grt top-route top-final top-eco top-signoff top-clocks top-clocks-fails top-final-image: TOP_LANE_VIEW_STAGE = routed
 
+# The top's shift sessions time the partitions by their shift views (make views-lane), which carry the lane
+# chains' arcs against the partition's scan_clk pin, so that hold repair in shift sees the lane chain outputs.
+# The functional views time those chains against lane_rclk. The early views have no shift views, and the
+# early flow's shift sessions read the functional ones.
+TOP_LANE_SHIFT_VIEWS = build/views/rdp_lane
+TOP_LANE_SHIFT_FILES = $(if $(top_routed),$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_slow_shift.lib $(TOP_LANE_SHIFT_VIEWS)/rdp_lane_fast_shift.lib)
+top_shift_libs = $(if $(top_routed),SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_slow_shift.lib $$(SRAM_LIB)' \
+	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_fast_shift.lib $$(SRAM_LIB)')
+
 # Runs a script in openroad with every setting of the top flow in its environment, logged in $(2).
 top_openroad = $(TOP_ORFS) --eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
+# The same with the partition's shift views, for a session in shift.
+top_openroad_shift = $(TOP_ORFS) $(top_shift_libs) \
+	--eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
 # The same in the ECO's flow variant, whose results are the final ones.
 top_openroad_final = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 	--eval='top-openroad: ; bash -o pipefail -c "$$(OPENROAD_CMD) -no_splash $(1) 2>&1 | tee $(2)"' top-openroad
@@ -46,7 +58,7 @@ define top_stage
 endef
 
 TOP_SYNTH_INPUTS = $(TOP_SOURCES) $(TOP_LANE_VIEW_FILES) constraints/rdp_top_func.sdc flow/rdp_top/flow.sdc \
-	flow/rdp_top/config.mk
+	flow/rdp_top/config.mk flow/rdp_top/synth_keep.tcl
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 flow/rdp_top/floorplan.py flow/rdp_top/floorplan.tcl \
 	flow/rdp_top/macros.tcl flow/rdp_top/pins.tcl flow/rdp_top/tapcell.tcl flow/rdp_top/pdn.tcl \
 	flow/rdp_top/scan_swap.tcl flow/rdp_top/layer_rc.tcl flow/scan/swap.tcl
@@ -57,16 +69,16 @@ TOP_CHECK_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/check.tcl \
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/clock_tree.tcl flow/rdp_top/post_cts.tcl \
 	flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_balance.tcl flow/rdp_top/clock_arrivals.tcl \
 	flow/rdp_lane/scan_reorder.tcl flow/rdp_top/shift_hold.tcl flow/shift_gates.sdc \
-	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/flow.sdc
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/flow.sdc $(TOP_LANE_SHIFT_FILES)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp_top/grt_hold.tcl flow/rdp_top/grt_setup.tcl \
 	flow/rdp_top/grt_check.tcl flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_route.tcl flow/rdp_top/trunk_retrim.tcl \
 	flow/rdp_top/trunk_balance.tcl flow/rdp_top/clock_arrivals.tcl flow/shift_gates.sdc \
-	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc $(TOP_LANE_SHIFT_FILES)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_hold.tcl \
 	flow/rdp_top/trunk_release.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl $(wildcard flow/rdp_top/eco*_reroute_pins.txt) \
-	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/trunk_nets.tcl $(TOP_LANE_SHIFT_FILES)
 TOP_ECO_FINAL_INPUTS = flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-signoff \
@@ -92,8 +104,8 @@ $(TOP_EARLY_VIEWS)/rdp_lane.lef: $(LANE_RESULTS)/3_place.odb
 # (make lane-views).
 top-lane-views:
 	@if [ -n "$(top_routed)" ]; then \
-		for view in $(TOP_LANE_VIEW_FILES) $(TOP_LANE_GDS); do \
-			[ -f $$view ] || { echo "top: $$view is missing; run make lane-views first"; exit 1; }; \
+		for view in $(TOP_LANE_VIEW_FILES) $(TOP_LANE_GDS) $(TOP_LANE_SHIFT_FILES); do \
+			[ -f $$view ] || { echo "top: $$view is missing; run make lane-views and make views-lane first"; exit 1; }; \
 		done; \
 	else \
 		$(MAKE) --no-print-directory $(TOP_EARLY_VIEWS)/rdp_lane.lef; \
@@ -121,7 +133,7 @@ top-check:
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,\
 		$(TOP_ORFS) do-cts \
-		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/shift_hold.tcl,$(CURDIR)/$(TOP_LOGS)/4_2_shift_hold.log))
+		&& $(call top_openroad_shift,$(CURDIR)/flow/rdp_top/shift_hold.tcl,$(CURDIR)/$(TOP_LOGS)/4_2_shift_hold.log))
 
 # The trunk is routed first, in the stage's own hook. The branch balance, cfg_clk and the stock repair then
 # run on the routed trunk in a session of their own, since the routing session sees the trunk without wire.
@@ -132,10 +144,10 @@ top-grt: top-cts
 		$(TOP_ORFS) do-5_1_grt \
 		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/trunk_retrim.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_retrim.log) \
 		&& TOP_CHECK_MODE=func $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_func.log) \
-		&& TOP_CHECK_MODE=shift $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_shift.log) \
+		&& TOP_CHECK_MODE=shift $(call top_openroad_shift,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_shift.log) \
 		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_setup.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_setup.log) \
 		&& TOP_CHECK_MODE=func $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_check.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_check_func.log) \
-		&& TOP_CHECK_MODE=shift $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_check.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_check_shift.log))
+		&& TOP_CHECK_MODE=shift $(call top_openroad_shift,$(CURDIR)/flow/rdp_top/grt_check.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_check_shift.log))
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,\
@@ -175,7 +187,8 @@ top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_E
 	TOP_ECO_REROUTE_PINS='$(call top_eco_pins,$(3))' \
 	TOP_ECO_PARASITICS=$(CURDIR)/$(TOP_WORK)/$(3)/signoff/parasitics \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	$(call top_openroad,$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) CORNERS='$(2)'
+	$(call $(if $(filter shift_%,$(1)),top_openroad_shift,top_openroad),$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) \
+	CORNERS='$(2)'
 
 # $(1) round, $(2) results of the database it repairs; the round's results are the flow variant $(1).
 define top_eco_round

@@ -249,3 +249,83 @@ proc balance_cfg_clk {report refresh} {
   puts $line
   puts $report $line
 }
+
+# SHIFT ALIGNMENT
+# In shift both trees run from scan_clk, which reaches the scan input of each clock mux over a branch of its
+# own, while in functional use each runs from its own port. Below the muxes the trees are the same in both
+# modes, so they keep in shift the offset that the functional trim gave them when the cfg_clk mux's output
+# trails the core_clk mux's output by the same time in shift as in functional use. Delay buffers on the
+# scan input of the mux that is early in shift give that, at FF, where hold is decided. run 014 had the
+# register block's registers 26 ps earlier against the channels' in shift than in functional use at FF,
+# and its shift hold repair put buffers on paths that both modes share. The shift constraints are set up
+# for the measurement only, on a clock of its own, and the functional ones are restored after it.
+proc clock_mux_of {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  return [lindex [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {$iterm getInst} else continue}] 0]
+}
+
+proc mux_output {mux} {
+  return [sta_pin [lindex [lmap iterm [$mux getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]]
+}
+
+# The mux input that carries scan_clk: the one, apart from the functional port's, that any clock reaches.
+# With scan_mode held at 1 the select side is constant and carries none.
+proc mux_scan_input {mux port} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq $port_net} continue
+    set vertex [lindex [[sta_pin $iterm] vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set found [$paths has_next]
+    $paths finish
+    if {$found} {
+      return $iterm
+    }
+  }
+  utl::error FLW 975 "Shift alignment: scan_clk reaches no input of [$mux getName]."
+}
+
+proc mux_gap {core_mux cfg_mux} {
+  sta::worst_slack_cmd min
+  return [expr {[arrival [mux_output $cfg_mux] fast] - [arrival [mux_output $core_mux] fast]}]
+}
+
+proc balance_shift_clk {report refresh} {
+  global pad_cell
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core_mux [clock_mux_of core_clk]
+  set cfg_mux [clock_mux_of cfg_clk]
+  set functional [mux_gap $core_mux $cfg_mux]
+  unset_case_analysis [get_ports {scan_mode scan_clk}]
+  set_case_analysis 1 [get_ports scan_mode]
+  create_clock -name shift_trim -period 5000 [get_ports scan_clk]
+  set_propagated_clock [get_clocks shift_trim]
+  set before [mux_gap $core_mux $cfg_mux]
+  set now $before
+  set step 15e-12
+  set added {}
+  while {abs($now - $functional) > $step / 2.0 && [llength $added] < 20} {
+    set port [expr {$now < $functional ? "cfg_clk" : "core_clk"}]
+    set mux [expr {$port eq "cfg_clk" ? $cfg_mux : $core_mux}]
+    if {[llength $added] > 0 && [lindex $added end] ne [$mux getName]} break
+    set input [mux_scan_input $mux $port]
+    lassign [$mux getLocation] x y
+    set name [free_name shift_clock_delay_]
+    insert_buffer -net [[$input getNet] getName] -load_pins [list [sta_pin $input]] -buffer_cell $pad_cell \
+      -buffer_name $name -net_name $name -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    eval $refresh
+    set next [mux_gap $core_mux $cfg_mux]
+    set step [expr {max(abs($next - $now), 1e-12)}]
+    set now $next
+    lappend added [$mux getName]
+  }
+  delete_clock [get_clocks shift_trim]
+  unset_case_analysis [get_ports scan_mode]
+  set_case_analysis 0 [get_ports {scan_mode scan_clk}]
+  set line [format "shift        cfg_clk mux output after core_clk's at FF: %.1f ps in functional use, %.1f -> %.1f ps\
+in shift, %d delay buffers on the scan input of %s" [expr {$functional * 1e12}] [expr {$before * 1e12}] \
+    [expr {$now * 1e12}] [llength $added] [expr {[llength $added] ? [lindex $added 0] : "neither mux"}]]
+  puts $line
+  puts $report $line
+}

@@ -36,6 +36,7 @@ set report [open $::env(REPORTS_DIR)/clock_balance_grt.txt w]
 puts $report "Global route estimate, trunk routed"
 balance_core_clk $report {} 1
 balance_cfg_clk $report {}
+balance_shift_clk $report {}
 close $report
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_retrim.rpt

@@ -14,6 +14,11 @@ read_sdc $constraints/rdp_top_$mode.sdc
 if {$mode eq "shift"} {
   read_sdc [file join $flow_dir .. shift_gates.sdc]
 }
+# With the partitions' shift views, the PHY inputs and the lane chains' scan ports count from scan_clk's mean
+# arrival, as in flat timing.
+if {$mode eq "shift" && [info exists ::env(TOP_ECO_SHIFT_VIEWS)]} {
+  read_sdc $constraints/rdp_shift_lane_ports.sdc
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SKIP_GATE_CLONING) 1
 set block [ord::get_db_block]

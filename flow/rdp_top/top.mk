@@ -26,10 +26,12 @@ TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/rdp_lane.lef $(TOP_LANE_VIEWS)/rdp_lane_
 
 top-cts top-grt top-route top-final top-eco top-signoff top-clocks top-clocks-fails top-final-image: TOP_LANE_VIEW_STAGE = routed
 
-# The top's shift sessions time the partitions by their shift views (make views-lane), which carry the lane
-# chains' arcs against the partition's scan_clk pin, so that hold repair in shift sees the lane chain outputs.
-# The functional views time those chains against lane_rclk. The early views have no shift views, and the
-# early flow's shift sessions read the functional ones.
+# The ECO's shift sessions time the partitions by their shift views (make views-lane), which carry the lane
+# chains' arcs against the partition's scan_clk pin, so that hold repair sees the lane chain outputs as flat
+# timing does. The tree and global route stages keep the functional views in shift: with the shift views
+# their hold repair ran out of buffers (RSZ-0060, 8,554 added) on the PHY inputs, whose shift budget counts
+# from the lane clock ports while the shift views time them against scan_clk. The early flow has no shift
+# views and its ECO reads the functional ones.
 TOP_LANE_SHIFT_VIEWS = build/views/rdp_lane
 TOP_LANE_SHIFT_FILES = $(if $(top_routed),$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_slow_shift.lib $(TOP_LANE_SHIFT_VIEWS)/rdp_lane_fast_shift.lib)
 top_shift_libs = $(if $(top_routed),SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_slow_shift.lib $$(SRAM_LIB)' \
@@ -69,16 +71,17 @@ TOP_CHECK_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/check.tcl \
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/rdp_top/clock_tree.tcl flow/rdp_top/post_cts.tcl \
 	flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_balance.tcl flow/rdp_top/clock_arrivals.tcl \
 	flow/rdp_lane/scan_reorder.tcl flow/rdp_top/shift_hold.tcl flow/shift_gates.sdc \
-	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/flow.sdc $(TOP_LANE_SHIFT_FILES)
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/flow.sdc
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp_top/grt_hold.tcl flow/rdp_top/grt_setup.tcl \
 	flow/rdp_top/grt_check.tcl flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_route.tcl flow/rdp_top/trunk_retrim.tcl \
 	flow/rdp_top/trunk_balance.tcl flow/rdp_top/clock_arrivals.tcl flow/shift_gates.sdc \
-	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc $(TOP_LANE_SHIFT_FILES)
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_hold.tcl \
 	flow/rdp_top/trunk_release.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl $(wildcard flow/rdp_top/eco*_reroute_pins.txt) \
-	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/trunk_nets.tcl $(TOP_LANE_SHIFT_FILES)
+	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/trunk_nets.tcl constraints/rdp_shift_lane_ports.sdc \
+	$(TOP_LANE_SHIFT_FILES)
 TOP_ECO_FINAL_INPUTS = flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-eco top-signoff \
@@ -133,7 +136,7 @@ top-check:
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_RESULTS)/4_cts.odb,\
 		$(TOP_ORFS) do-cts \
-		&& $(call top_openroad_shift,$(CURDIR)/flow/rdp_top/shift_hold.tcl,$(CURDIR)/$(TOP_LOGS)/4_2_shift_hold.log))
+		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/shift_hold.tcl,$(CURDIR)/$(TOP_LOGS)/4_2_shift_hold.log))
 
 # The trunk is routed first, in the stage's own hook. The branch balance, cfg_clk and the stock repair then
 # run on the routed trunk in a session of their own, since the routing session sees the trunk without wire.
@@ -144,10 +147,10 @@ top-grt: top-cts
 		$(TOP_ORFS) do-5_1_grt \
 		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/trunk_retrim.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_retrim.log) \
 		&& TOP_CHECK_MODE=func $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_func.log) \
-		&& TOP_CHECK_MODE=shift $(call top_openroad_shift,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_shift.log) \
+		&& TOP_CHECK_MODE=shift $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_hold.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_hold_shift.log) \
 		&& $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_setup.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_setup.log) \
 		&& TOP_CHECK_MODE=func $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_check.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_check_func.log) \
-		&& TOP_CHECK_MODE=shift $(call top_openroad_shift,$(CURDIR)/flow/rdp_top/grt_check.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_check_shift.log))
+		&& TOP_CHECK_MODE=shift $(call top_openroad,$(CURDIR)/flow/rdp_top/grt_check.tcl,$(CURDIR)/$(TOP_LOGS)/5_1_grt_check_shift.log))
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,\
@@ -187,6 +190,7 @@ top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_E
 	TOP_ECO_REROUTE_PINS='$(call top_eco_pins,$(3))' \
 	TOP_ECO_PARASITICS=$(CURDIR)/$(TOP_WORK)/$(3)/signoff/parasitics \
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(if $(and $(filter shift_%,$(1)),$(top_routed)),TOP_ECO_SHIFT_VIEWS=1) \
 	$(call $(if $(filter shift_%,$(1)),top_openroad_shift,top_openroad),$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) \
 	CORNERS='$(2)'
 

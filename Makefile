@@ -112,8 +112,10 @@ lane-views: lane-final
 	$(call lane_stage,views,$(LANE_VIEWS_INPUTS),$(LANE_VIEWS)/rdp_lane_typical.lib,\
 		$(call lane_view,slow) && $(call lane_view,fast) && $(call lane_view,typical))
 
+# Sign-off's thread count changes no result, so make signoff can give the partition's run fewer threads.
+SIGNOFF_THREADS ?= $(NUM_CORES)
 lane-signoff: lane-final
-	signoff run signoff/rdp_lane.toml -j $(NUM_CORES) --out build/signoff/rdp_lane
+	signoff run signoff/rdp_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_lane
 
 # GRAY POINTERS
 # Every pointer bit at SS and FF, from the routed database and its extracted parasitics. The second
@@ -180,18 +182,32 @@ include flow/integration.mk
 
 # FULL SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks. It takes
-# hours. Each step runs even when an earlier check fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = lane-signoff lane-gray top-signoff top-clocks flat-timing scan-check xcheck
+# hours. The partition's sign-off and Gray report run beside the top's back end, and the top's checks beside
+# its sign-off run. Each step logs to build/signoff_steps/STEP.log and adds its wall time and exit status to
+# times.txt there. Every check runs even when another fails, and the target fails at the end if any did.
+SIGNOFF_STEPS_LOG = build/signoff_steps
+# $(1) step, $(2) settings of the step
+signoff_step = start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(1) TOP_LANE_VIEW_STAGE=routed $(2) > $(SIGNOFF_STEPS_LOG)/$(1).log 2>&1; \
+	status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_STEPS_LOG)/times.txt; \
+	[ $$status = 0 ] || { echo "make signoff: $(1) failed, see $(SIGNOFF_STEPS_LOG)/$(1).log"; tail -5 $(SIGNOFF_STEPS_LOG)/$(1).log; }; \
+	[ $$status = 0 ]
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory views-lane
-	$(MAKE) --no-print-directory top-eco TOP_LANE_VIEW_STAGE=routed
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step TOP_LANE_VIEW_STAGE=routed || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	rm -rf $(SIGNOFF_STEPS_LOG) && mkdir -p $(SIGNOFF_STEPS_LOG)
+	@$(call signoff_step,lane-views,)
+	@$(call signoff_step,views-lane,)
+	@{ $(call signoff_step,top-eco,); } & \
+	{ $(call signoff_step,lane-signoff,SIGNOFF_THREADS=4) ; $(call signoff_step,lane-gray,); } & \
+	wait
+	@grep -q '^top-eco .*exit 0$$' $(SIGNOFF_STEPS_LOG)/times.txt
+	@{ $(call signoff_step,top-signoff,); } & \
+	{ $(call signoff_step,top-clocks,) ; $(call signoff_step,scan-check,); } & \
+	{ $(call signoff_step,flat-timing,) ; $(call signoff_step,xcheck,); } & \
+	wait
+	@cat $(SIGNOFF_STEPS_LOG)/times.txt
+	@if grep -v 'exit 0$$' $(SIGNOFF_STEPS_LOG)/times.txt; then echo "make signoff: the steps above failed"; exit 1; fi
+	@echo "make signoff: every step passed"
 
 include flow/flat.mk
 include tests/scan.mk

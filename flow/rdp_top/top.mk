@@ -178,7 +178,8 @@ top-final: top-route
 # top's final views are the second round's.
 TOP_ECO_SETUP_MARGIN = 20
 TOP_ECO_HOLD_MARGIN = 15
-TOP_ECO_VARIANT = eco2
+TOP_ECO_ROUNDS = eco eco2
+TOP_ECO_VARIANT = $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/rdp_top/$(TOP_ECO_VARIANT)
@@ -217,7 +218,7 @@ endef
 
 top-eco: top-final
 	$(call top_eco_round,eco,$(TOP_RESULTS),final)
-	$(call top_eco_round,eco2,$(TOP_WORK)/results/asap7/rdp_top/eco,eco_final)
+	$(if $(filter eco2,$(TOP_ECO_ROUNDS)),$(call top_eco_round,eco2,$(TOP_WORK)/results/asap7/rdp_top/eco,eco_final))
 
 # CLOCK REPORT
 # Insertion and skew of core_clk over the top's registers, the SRAM pins and the partitions' registers (pin

@@ -139,9 +139,16 @@ Known weaknesses, also in the specification's Known limits and the testbench not
 - Three top mutants survive (two proved to change nothing by argument, one needing 65,535 overflows), and one partition mutant
   shows only in outputs that are not specified while `out_valid` is low. The partition's `burst_avail` in the cycle after a pop
   is checked only by its unit bench, which does not count at a release.
-- The partition's hand-off shift views (`make views`) carry its chains' arcs against `scan_clk`, but the top's shift sign-off
-  still reads the functional views: sign-off keys a macro's Liberty by corner only, and a mode's `vars` are not put into macro
-  paths (`--only macros` then looks for a file named with `$lane_mode`). The top's shift constraints therefore time the lane
-  chains' scan ports and the PHY inputs against the lane clock ports, and only flat timing times them against `scan_clk`.
+- The top's shift sign-off reads the partitions' functional views, because sign-off keys a macro's Liberty by corner only and
+  puts no mode's `vars` into macro paths (`--only macros` then looks for a file named with `$lane_mode`). Its shift constraints
+  therefore time the lane chains' scan ports and the PHY inputs against the lane clock ports, while the partitions' lane
+  registers run on `scan_clk` in shift. Flat timing (`make flat-timing`) times those paths on the real netlists against
+  `scan_clk` and stands in for sign-off there. The ECO's shift sessions read the partitions' shift views with the same
+  lane-port constraints as flat timing (`constraints/rdp_shift_lane_ports.sdc`), so that hold repair sees the lane chain outputs;
+  on run 014's database they read scan_out[22] at -64.3 ps at FF, against -64.7 ps in flat timing. The tree and global-route
+  stages keep the functional views in shift, since with the shift views their hold repair ran out of buffers on the PHY inputs.
+- The bench's `core_reset` run checks that the four channels take their first read at one edge after the release. A copy of
+  the core reset's last stage that released late on one partition alone, or on the status counters alone, is not seen at the
+  ports (the bench may not reach inside the design); the copies are one RTL statement each, fed from the same synchronizer.
 - The four-state check runs on RTL, where an unknown branch condition is taken as false, so an X that reaches only a condition
   can pass it.

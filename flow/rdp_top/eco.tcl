@@ -345,6 +345,7 @@ if {$step eq "route"} {
       utl::error FLW 943 "ECO: the trunk net [$net getName] changed or lies under a narrowed rule; the ECO holds the trunk."
     }
     hold_net $net
+    $net clearGuides
   }
 
   filler_placement $::env(FILL_CELLS)

@@ -19,7 +19,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 	DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
 	TOP_SOURCES='$(abspath $(TOP_SOURCES))' LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	LANE_GDS='$(if $(TOP_LANE_GDS),$(CURDIR)/$(TOP_LANE_GDS))'
-TOP_SETTINGS = --setting 'NUM_CORES=$(NUM_CORES)' --setting 'TOP_SOURCES=$(TOP_SOURCES)' \
+# Threads are pinned per stage, since a stage repeats exactly only at a fixed count. The detailed route takes
+# most of the time and gets 12.
+TOP_CORES_route = 12
+top_cores = $(or $(TOP_CORES_$(1)),$(NUM_CORES))
+TOP_SETTINGS = --setting 'TOP_SOURCES=$(TOP_SOURCES)' \
 	--setting 'DONT_USE_CELLS=$(TOP_DONT_USE)' --setting '$(TOOL_VERSIONS)'
 TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/rdp_lane.lef $(TOP_LANE_VIEWS)/rdp_lane_slow.lib $(TOP_LANE_VIEWS)/rdp_lane_fast.lib \
 	$(TOP_LANE_VIEWS)/rdp_lane_typical.lib
@@ -49,7 +53,8 @@ top_openroad_final = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
 # Skips a stage whose stamp matches the content of its inputs and settings, else runs it and stamps it.
 # $(1) stage, $(2) input files, $(3) result, $(4) command
 define top_stage
-	@$(STAMP) check $(TOP_STAMPS)/$(1).sha256 --result $(3) $(TOP_SETTINGS) $(2); status=$$?; \
+	@$(STAMP) check $(TOP_STAMPS)/$(1).sha256 --result $(3) --setting 'NUM_CORES=$(call top_cores,$(1))' $(TOP_SETTINGS) $(2); \
+	status=$$?; \
 	if [ $$status = 0 ]; then \
 		echo "top $(1): up to date"; \
 	elif [ $$status = 1 ]; then \
@@ -154,7 +159,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/5_route.odb,\
-		$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		$(TOP_ORFS) NUM_CORES=$(TOP_CORES_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Instances named like a bus bit are renamed before the final views are written (final_names.tcl).
 top-final: top-route

@@ -20,8 +20,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 	TOP_SOURCES='$(abspath $(TOP_SOURCES))' LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	LANE_GDS='$(if $(TOP_LANE_GDS),$(CURDIR)/$(TOP_LANE_GDS))'
 # Threads are pinned per stage, since a stage repeats exactly only at a fixed count. The detailed route takes
-# most of the time and gets 12.
+# most of the time and gets 12, as does each ECO round, whose last session routes again.
 TOP_CORES_route = 12
+TOP_CORES_eco = 12
+TOP_CORES_eco2 = 12
 top_cores = $(or $(TOP_CORES_$(1)),$(NUM_CORES))
 TOP_SETTINGS = --setting 'TOP_SOURCES=$(TOP_SOURCES)' \
 	--setting 'DONT_USE_CELLS=$(TOP_DONT_USE)' --setting '$(TOOL_VERSIONS)'
@@ -198,7 +200,7 @@ top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_E
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(if $(and $(filter shift_%,$(1)),$(top_routed)),TOP_ECO_SHIFT_VIEWS=1) \
 	$(call $(if $(filter shift_%,$(1)),top_openroad_shift,top_openroad),$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) \
-	CORNERS='$(2)'
+	CORNERS='$(2)' NUM_CORES=$(call top_cores,$(3))
 
 # $(1) round, $(2) results of the database it repairs; the round's results are the flow variant $(1).
 define top_eco_round

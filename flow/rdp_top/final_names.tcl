@@ -17,3 +17,21 @@ foreach inst [$block getInsts] {
   incr renamed
 }
 puts "Final names: $renamed instances renamed."
+
+# NET NAMES
+# A net that shares its name with an instance is ambiguous in the SPEF's name map, and sign-off's extraction
+# check read 49 such nets as unannotated in run 016: the delay buffers that the branch balance inserts take a
+# free name with a number appended, which can be the name of the chain's next net. Such a net takes the suffix
+# _net.
+set nets_renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    utl::error FLW 932 "Final names: $new exists already, so net $name cannot take it."
+  }
+  $net rename $new
+  incr nets_renamed
+}
+puts "Final names: $nets_renamed nets renamed."

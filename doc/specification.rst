@@ -297,7 +297,9 @@ These follow from the design and are not tested as faults:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8151e96, the last commit that changed ``rtl/``. The partition was taken from it to a routed database
-and a full sign-off run that passes, the top through its clock trees and global route, and coverage reached 100% of lines and
-branches at both levels. No report so far calls for a change. A later
+The RTL was frozen at commit 8151e96. The partition was taken from it to a routed database and a full sign-off run that passes, the
+top through its clock trees and global route, and coverage reached 100% of lines and branches at both levels. Commit e1d6eaf changed
+``rdp_top.sv`` alone, for the reason its message gives: the worst setup paths of the routed tops of runs 013 and 014 (-42.3 and
+-28.0 ps at SS) started at the one register after the core reset synchronizer, which then fed every core register of the die, and
+that stage now has five copies (Clocks and resets). The partition's RTL did not change, so the partition was not rebuilt. A later
 change to ``rtl/`` must give its reason in the commit message: a report line, a review finding or a failing test.

@@ -185,7 +185,9 @@ top-final: top-route
 # top's final views are the second round's.
 TOP_ECO_SETUP_MARGIN = 20
 TOP_ECO_HOLD_MARGIN = 15
-TOP_ECO_ROUNDS = eco eco2
+# Run 016's first round closed what the round repairs, so the flow keeps one; eco2 repairs the first round's
+# result once more when it is added here.
+TOP_ECO_ROUNDS = eco
 TOP_ECO_VARIANT = $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/$(TOP_ECO_VARIANT)
@@ -251,7 +253,7 @@ top-clocks-fails:
 TOP_SIGNOFF_OUT ?= build/signoff/rdp_top
 TOP_SIGNOFF_ARGS ?=
 top-signoff: top-eco
-	signoff run signoff/rdp_top.toml -j $(NUM_CORES) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_ECO_RESULTS) \
+	signoff run signoff/rdp_top.toml -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_ECO_RESULTS) \
 		--out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_ARGS)
 
 top-image:

@@ -10,9 +10,10 @@ beside the AXI4-Lite port, and ``core_clk`` enters at the northeast corner.
 Signals route on M2 to M7 (M5 and below inside the partitions) and the power mesh covers the whole core on M8 and M9, so the block
 leaves no layer free for routing over it.
 
-The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and repaired by a
-post-route ECO in two rounds; the second round's routed top (run 014) is open on setup, slew and clock slew, as listed under
-Known limits. Figures below are from runs 007, 011 and 014 as named. The generated tables are built again from another database
+The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and repaired by one
+post-route ECO round; its routed top (run 016) meets setup, hold, slew and the drawing rules and is open on clock slew at TT on
+four register clock pins and one routing corner-spacing marker, as listed under Known limits. Figures below are from runs 007,
+011 and 016 as named; the generated tables come from the databases named in them and are built again from another database
 with ``make integration INTEGRATION_TOP_ODB=...``.
 
 Outline and macros
@@ -109,7 +110,7 @@ Clocks
 
 ``core_clk`` passes a scan mux beside its port and a buffered trunk to the die's centre line, from which a balanced split feeds
 one tap per channel. Each tap drives its two partitions' ``core_clk`` pins, its SRAM pair and its channel's registers, so the east
-partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 014) are:
+partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 016) are:
 
 .. list-table::
    :header-rows: 1
@@ -119,41 +120,41 @@ partitions are not clocked ahead of the west ones. The routed arrivals from the 
      - SS range (ps)
      - FF mean (ps)
      - FF range (ps)
-   * - ``core_clk``, top registers (7,520)
-     - 558.3
-     - 521.0 to 603.8
-     - 372.0
-     - 341.8 to 411.2
+   * - ``core_clk``, top registers (7,524)
+     - 480.1
+     - 444.5 to 530.1
+     - 301.5
+     - 275.5 to 345.4
    * - ``core_clk``, SRAM clock pins (8)
-     - 558.5
-     - 538.6 to 581.3
-     - 364.4
-     - 350.7 to 379.2
+     - 490.9
+     - 486.7 to 493.7
+     - 301.8
+     - 298.8 to 304.2
    * - ``core_clk``, partition pins (8)
-     - 473.5
-     - 456.2 to 494.0
-     - 324.3
-     - 310.3 to 341.4
+     - 404.1
+     - 397.3 to 414.6
+     - 256.8
+     - 251.9 to 265.6
    * - ``core_clk``, partition registers
      -
-     - 545.3 to 594.4
+     - 486.3 to 515.0
      -
-     - 364.6 to 402.9
+     - 306.2 to 327.2
    * - ``cfg_clk``, top registers
-     - 513.4
-     - 483.1 to 542.5
-     - 301.1
-     - 274.0 to 324.6
+     - 419.0
+     - 397.5 to 440.1
+     - 245.3
+     - 223.4 to 263.7
 
 The read-issue, read-return and register port budgets count from the mean arrival of their clock at the block's registers, so the
-SoC balances its own registers on these ports against that mean: 558.3 ps at SS and 372.0 ps at FF for ``core_clk``, 513.4 ps and
-301.1 ps for ``cfg_clk``. The skew over the top, the SRAMs and the partitions is 82.8 ps at SS against 100 ps, while the worst
-insertion and the partition pins miss their limits (see Known limits).
+SoC balances its own registers on these ports against that mean: 480.1 ps at SS and 301.5 ps at FF for ``core_clk``, 419.0 ps and
+245.3 ps for ``cfg_clk``. The insertion is 530.1 ps against 595 ps and the skew over the top, the SRAMs and the partitions 85.5 ps
+against 100 ps at SS.
 
 ``cfg_clk`` must reach its port with its rising edges aligned with every second rising edge of ``core_clk`` at its port, since the
 two are timed as synchronous clocks. Its tree was delayed at clock tree synthesis to match ``core_clk``'s mean arrival at the
-registers that exchange data with it. The routed ``core_clk`` trunk came out about 90 ps later than the tree was balanced for, and
-that shift carries the block's setup and hold misses between the two clocks.
+registers that exchange data with it, and trimmed again on the routed trunk. In shift both trees run from ``scan_clk``, and a
+delay on the scan input of one clock mux keeps the two trees as far apart at FF as in functional use.
 
 Each ``lane_rclkN`` runs straight from its pin to the partition above it (9.3 ps at SS) and is muxed with ``scan_clk`` inside. The
 PHY inputs of lane ``N`` are timed against the ``lane_rclkN`` edge at the port that launches them, with an input delay of at most
@@ -326,14 +327,12 @@ The SRAM has a typical Liberty only, with no slow or fast corner, so every figur
 Known limits
 ------------
 
-- The top is open in sign-off (run 014). Functional setup misses by 28.0 ps at SS (26 endpoints). Hold passes in both modes at
-  every corner. 11 pins exceed 320 ps of slew at SS, on the nets behind ``scan_clk`` and ``scan_mode``, and 15 register clock
-  pins see up to 68.9 ps of slew at TT against 60 ps.
-- ``core_clk`` reaches the top's registers in up to 603.8 ps (595 ps allowed) and the partition pins in up to 494.9 ps (445 ps),
-  because the trunk, split and taps route on M4 and M5 instead of M6 and M7.
+- The top is open in sign-off (run 016) on four register clock pins with 63.1 ps of slew at TT against 60 ps, and on one
+  corner-spacing marker on M4 between the ``core_clk`` trunk's descent to tap 1 and a signal net. Setup (+0.7 ps at SS), hold
+  in both modes, slew and the drawing rules are met.
 - The top's shift sign-off reads the partitions' functional views, so the lane chains' scan ports and the PHY inputs are timed
-  against ``scan_clk`` in shift only by flat timing, which misses shift hold by 64.7 ps at FF on six lane chain outputs (run
-  014). The hand-off shift views of the partition carry those arcs.
+  against ``scan_clk`` in shift only by flat timing, which passes (run 016). The hand-off shift views of the partition carry
+  those arcs, and the post-route ECO repairs shift hold on them.
 - An extra burst inside a gap-free stream is found only at the next gap, and an overflow while the channel flushes is not counted.
 - After a lane reset with a stopped ``lane_rclk``, the write side's synchronized read pointer can be stale for about six lane edges.
   The channel is in its quiet period then and drops lane data anyway.

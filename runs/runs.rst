@@ -148,3 +148,12 @@ Runs
      - 0
      - not routed
      - not reported
+   * - 016
+     - ``rdp_top``
+     - rebuilt from synthesis: core reset copies, trunk routed and held on M6/M7, one ECO round, sign-off
+     - +0.7 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - drawing rules met; 1 routing corner-spacing marker
+     - 6,208.2 (standard cells)

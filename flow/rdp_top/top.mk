@@ -185,8 +185,8 @@ top-final: top-route
 # top's final views are the second round's.
 TOP_ECO_SETUP_MARGIN = 20
 TOP_ECO_HOLD_MARGIN = 15
-# Run 016's first round closed what the round repairs, so the flow keeps one; eco2 repairs the first round's
-# result once more when it is added here.
+# Run 016's one round closed setup, hold and slew. A second round, eco2, repairs the first round's result once
+# more when it is listed here.
 TOP_ECO_ROUNDS = eco
 TOP_ECO_VARIANT = $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)

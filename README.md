@@ -37,7 +37,7 @@ says what each target stands at and which run measured it; the figures of run 01
 | partition `core_clk` tree | 150 ps | 107.2 ps at SS, worst of eight, timed flat | runs 011 to 016 flat timing |
 | `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 280.5 ps and 58.3 ps at SS from the top's port | runs 011 to 016 flat timing |
 | Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | at most 123.1 ps at SS and 65.3 ps at FF, all eight lanes timed flat | run 016 flat timing; `make lane-gray`, run 007 |
-| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.51% VDD, 1.71% VSS (top); 1.73% and 1.93% added | runs 007 and 014, `make integration-ir` |
+| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.48% VDD, 1.21% VSS (top); 1.69% and 1.43% added | runs 007 and 016, `make integration-ir` |
 | SLVT share | at most 25% | 8.0% partition, 10.0% top (routed) | run 016 flat timing |
 | scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains (26,809 flops) pass | `make scan-check`, run 016 |
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck` |

@@ -8,7 +8,8 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 
 ![Routed top after its post-route ECO (run 016): eight lane partitions along the south edge, eight SRAMs above them](runs/016_top.png)
 
-**The top is not signed off yet.** The partition `rdp_lane` gives SIGNOFF PASS (run 007) and PASS with `signoff run --release`.
+**The top is not signed off yet.** The partition `rdp_lane` gives SIGNOFF PASS (run 007) and PASS with `signoff run --release`,
+both again in run 016 on the current RTL.
 The top `rdp_top` was rebuilt in run 016 from synthesis: the core reset's last stage in one copy per channel, the `core_clk`
 trunk, split and taps routed alone on M6 and M7 at 0.160 um and held through both detailed routes, the scan ports' buffer lines,
 and one post-route ECO round on sign-off's own parasitics. Its sign-off meets setup (+0.7 ps at SS), hold in both modes at every

@@ -115,6 +115,8 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 - One corner-spacing marker on M4 in sign-off's routing check, between the trunk's descent to tap 1's buffer and `net5825`. Both
   detailed routes hold the trunk as special wires, and the router spaced this net too closely at a corner.
 - The fix for both is a second ECO round with a lower SS limit for clock leaves and `net5825` routed again. It has not been run.
+- Setup meets by 0.7 ps. The worst path now starts at `any_lane_in_reset`, the one register that carries the OR of the lanes'
+  reset states to every channel, the same die-wide fan-out that the core reset had before its copies.
 - The trunk, split and taps lie 98 to 100% on M6 and M7 (tap 3 82.5%), and `core_clk` reaches the top's registers in 530.1 ps
   (595 allowed) and the partition pins in 397 to 415 ps (445). The core reset's last stage in one copy per channel removed the
   die-wide reset paths that set the worst setup of runs 013 and 014.

@@ -2,7 +2,7 @@ set step $::env(TOP_ECO_STEP)
 set eco_dir $::env(TOP_ECO_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 set constraints [file normalize [file join $flow_dir .. .. constraints]]
-set previous [dict get {func "" shift_fast func shift_slow shift_fast setup shift_slow route setup} $step]
+set previous [dict get {clocks "" func clocks shift_fast func shift_slow shift_fast setup shift_slow route setup} $step]
 set mode [expr {$step in {shift_fast shift_slow} ? "shift" : "func"}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -99,13 +99,13 @@ proc cell_masters {} {
 # fillers go before any of this: removing them is such an edit.
 proc load_parasitics {} {
   estimate_parasitics -placement
-  set corner_names {slow SS fast FF}
+  set corner_names {slow SS typical TT fast FF}
   foreach scene [sta::scenes] {
     read_spef -corner $scene $::env(TOP_ECO_PARASITICS)/[dict get $corner_names $scene].spef
   }
 }
 
-if {$step eq "func"} {
+if {$step eq "clocks"} {
   remove_fillers
 }
 if {$step ne "route"} {
@@ -114,10 +114,12 @@ if {$step ne "route"} {
 }
 
 # Sign-off's slew limit for the register clock pins is 60 ps at TT; a clock gate's own clock pin is not
-# one of them. The flow has SS and FF; TT slew was
-# 0.70 of SS on the gated leaves of run 011 (93.1 against 132.7 ps), so a driver is enlarged until its
-# worst sink reads at most this at SS.
-set clock_slew_limit_ss 75.0
+# one of them. The clocks session loads TT alone and holds every leaf to 56 ps there, which leaves room for
+# the route's changes. The func session, at SS and FF, holds them to 75 ps at SS: TT slew was 0.70 of SS
+# on the gated leaves of run 011 (93.1 against 132.7 ps), where the driver's own slew dominates. On a long
+# leaf wire the ratio is near 1 (0.93 on the four pins of run 016 that read 63.1 ps at TT and 68.0 at
+# SS), which only the TT session sees.
+set clock_slew_limit [expr {$step eq "clocks" ? 56.0 : 75.0}]
 
 proc pin_slew_ps {pin} {
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
@@ -134,20 +136,62 @@ proc worst_sink_slew {net} {
 
 # A driver that is over the limit at its largest size stands too far from its registers (a gate copied for
 # a channel whose registers spread over the column, run 013): a buffer at their centre drives them.
+# Registers in two groups far apart (run 016: 11 beside the leaf buffer and 4 at 70 um from it) are split
+# at the widest gap along the axis of their larger spread; where that gap is over 20 um, the buffer drives
+# only the group farther from the driver, from that group's centre.
 proc clock_leaf_buffer {net} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend sinks [list $pin $x $y]
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+  lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] driver_x driver_y
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set group $sinks
+  set split 0
+  if {$gap > 20 * $units} {
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    set centre [lindex [list $driver_x $driver_y] [expr {$axis - 1}]]
+    set low_far [expr {abs($centre - [lindex $low 0 $axis])}]
+    set high_far [expr {abs([lindex $high end $axis] - $centre)}]
+    set group [expr {$low_far > $high_far ? $low : $high}]
+    set split 1
+  }
   set xs 0.0
   set ys 0.0
-  set sinks [get_pins -of_objects $net -filter "direction==input"]
-  foreach pin $sinks {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
+  foreach sink $group {
+    set xs [expr {$xs + [lindex $sink 1]}]
+    set ys [expr {$ys + [lindex $sink 2]}]
   }
+  set location [list [expr {$xs / [llength $group] / $units}] [expr {$ys / [llength $group] / $units}]]
   set name eco_clock_leaf_[incr ::clock_leaf_count]
+  if {$split} {
+    log_step [format "clock leaf %s: %d of %d sinks beyond a gap of %.1f um, buffered at (%.1f, %.1f)" \
+      [get_full_name $net] [llength $group] [llength $sinks] [expr {$gap / double($units)}] {*}$location]
+    insert_buffer -net [get_full_name $net] -load_pins [lmap sink $group {lindex $sink 0}] \
+      -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net -location $location
+    # The worse of the two nets it leaves is judged.
+    return [expr {[worst_sink_slew $net] > [worst_sink_slew [get_nets ${name}_net]] ? $net : [get_nets ${name}_net]}]
+  }
   insert_buffer -net [get_full_name $net] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$xs / [llength $sinks] / $units}] [expr {$ys / [llength $sinks] / $units}]]
+    -location $location
   return [get_nets ${name}_net]
 }
 set clock_leaf_count 0
@@ -176,7 +220,7 @@ proc repair_clock_leaves {} {
   dict for {name driver} $drivers {
     set inst [get_cells -of_objects $driver]
     set net [get_nets -of_objects $driver]
-    if {[worst_sink_slew $net] <= $::clock_slew_limit_ss} continue
+    if {[worst_sink_slew $net] <= $::clock_slew_limit} continue
     set family {}
     foreach candidate $families {
       if {[get_property $inst ref_name] in $candidate} {
@@ -185,12 +229,12 @@ proc repair_clock_leaves {} {
       }
     }
     set index [lsearch $family [get_property $inst ref_name]]
-    while {$index >= 0 && $index + 1 < [llength $family] && [worst_sink_slew $net] > $::clock_slew_limit_ss} {
+    while {$index >= 0 && $index + 1 < [llength $family] && [worst_sink_slew $net] > $::clock_slew_limit} {
       incr index
       replace_cell $inst [lindex $family $index]
       incr resized
     }
-    if {[worst_sink_slew $net] > $::clock_slew_limit_ss} {
+    if {[worst_sink_slew $net] > $::clock_slew_limit} {
       lappend far [list $name $inst $net]
     }
   }
@@ -203,13 +247,13 @@ proc repair_clock_leaves {} {
     lassign $entry name inst net
     set leaf [clock_leaf_buffer $net]
     incr leaves
-    if {[worst_sink_slew $leaf] > $::clock_slew_limit_ss} {
+    if {[worst_sink_slew $leaf] > $::clock_slew_limit} {
       lappend unmet [format "%s %s %.1f ps" $name [get_property $inst ref_name] [worst_sink_slew $leaf]]
     }
   }
   log_step "clock leaves: $resized size steps, $leaves leaf buffers"
   foreach line $unmet {
-    log_step "clock leaf still over $::clock_slew_limit_ss ps at SS: $line"
+    log_step "clock leaf still over $::clock_slew_limit ps: $line"
   }
 }
 
@@ -241,12 +285,20 @@ proc buffer_bare_inputs {} {
   log_step "port buffers: $buffered"
 }
 
-if {$step eq "func"} {
+if {$step eq "clocks"} {
   set signatures [net_signatures]
   set file [open $eco_dir/routed_nets.tcl w]
   puts $file "# Written by flow/rdp_top/eco.tcl: each net of the routed top and its pins."
   puts $file [list set routed_nets $signatures]
   close $file
+  set masters_before [cell_masters]
+  repair_clock_leaves
+  load_parasitics
+  legalize $masters_before
+  report_slack "after the clock leaves"
+}
+
+if {$step eq "func"} {
   set masters_before [cell_masters]
   buffer_bare_inputs
   repair_clock_leaves
@@ -276,6 +328,93 @@ if {$step eq "setup"} {
   repair_timing_helper -setup -skip_buffer_removal -setup_margin $setup_margin
   legalize $masters_before
   report_slack "after repair"
+}
+
+# The boxes of a via on the given layers, relative to its origin, kept for each via.
+proc via_layer_boxes {via layers} {
+  if {![dict exists $::via_boxes $via]} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+      lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set ::via_boxes $via $boxes
+  }
+  return [dict get $::via_boxes $via]
+}
+set via_boxes [dict create]
+
+# A wire's shapes on the given layers, vias included, each as {layer x0 y0 x1 y1} in database units.
+proc layer_shapes {wire layers} {
+  set shapes {}
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      foreach box [via_layer_boxes $via $layers] {
+        lassign $box layer x0 y0 x1 y1
+        lappend shapes [list $layer [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]]
+      }
+    } else {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getName] in $layers} {
+        lappend shapes [list [$layer getName] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The trunk's shapes on the given layers, each widened by margin, as a list and in bins of 2 um.
+proc trunk_keepout {nets layers margin} {
+  set bin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set boxes {}
+  set bins [dict create]
+  foreach net $nets {
+    foreach shape [layer_shapes [$net getWire] $layers] {
+      lassign $shape layer x0 y0 x1 y1
+      set box [list $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      lappend boxes $box
+      for {set bx [expr {[lindex $box 1] / $bin}]} {$bx <= [lindex $box 3] / $bin} {incr bx} {
+        for {set by [expr {[lindex $box 2] / $bin}]} {$by <= [lindex $box 4] / $bin} {incr by} {
+          dict lappend bins "$layer,$bx,$by" $box
+        }
+      }
+    }
+  }
+  return [dict create boxes $boxes bins $bins bin $bin]
+}
+
+# The names of the routed nets, other than the given ones, with a shape inside the keep-out.
+proc nets_in_keepout {keepout layers skip} {
+  set bins [dict get $keepout bins]
+  set bin [dict get $keepout bin]
+  set names {}
+  set skipped [lmap net $skip {$net getName}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getName] in $skipped || [$net getWire] eq "NULL"} continue
+    set hit 0
+    foreach shape [layer_shapes [$net getWire] $layers] {
+      lassign $shape layer x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+          if {![dict exists $bins "$layer,$bx,$by"]} continue
+          foreach box [dict get $bins "$layer,$bx,$by"] {
+            lassign $box - kx0 ky0 kx1 ky1
+            if {$x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 if {$step eq "route"} {
@@ -344,6 +483,32 @@ if {$step eq "route"} {
     if {[$net getName] in $touched} {
       utl::error FLW 943 "ECO: the trunk net [$net getName] changed or lies under a narrowed rule; the ECO holds the trunk."
     }
+  }
+
+  # TRUNK KEEP-OUT
+  # The detailed router keeps a signal net's corners too close to a held trunk net's shapes, which it takes
+  # as special wires: the only drawing marker of run 016 (Corner_Spacing on M4, from the flow's own route)
+  # lay between core_tap_1's descent to its tap buffer and net5825, with no marker in the router's own
+  # report. For this route, each trunk shape on M4 and M5 (the descents) is covered by an obstruction 0.072 um
+  # wider on every side, and every other net with a wire on those layers inside one is routed again; the
+  # obstructions go once the route is done. Cell pins lie on M1 and M2, so no pin is covered.
+  set keepout_layers {M4 M5}
+  set keepout [trunk_keepout $trunk $keepout_layers [expr {round(0.072 * [$block getDbUnitsPerMicron])}]]
+  set near 0
+  foreach name [nets_in_keepout $keepout $keepout_layers $trunk] {
+    if {$name ni $touched} {
+      lappend touched $name
+      incr near
+    }
+  }
+  set obstructions {}
+  foreach box [dict get $keepout boxes] {
+    lassign $box layer x0 y0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  log_step "trunk keep-out: [llength $obstructions] obstructions on $keepout_layers, $near more nets to route again"
+
+  foreach net $trunk {
     hold_net $net
     $net clearGuides
   }
@@ -378,6 +543,9 @@ if {$step eq "route"} {
   set_propagated_clock [all_clocks]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
     -drc_report_iter_step 5 -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach net $trunk {
     release_net $net
   }

@@ -171,6 +171,8 @@ top-final: top-route
 # POST-ROUTE ECO
 # The routed top is repaired on the parasitics that sign-off extracts from it, in sessions of eco.tcl that
 # each read the database of the one before:
+#   clocks      clock gates and leaf buffers over the register clock slew limit, at TT alone, the corner of
+#               sign-off's limit
 #   func        port buffers, clock gates and leaf buffers over the clock slew limit, design repair, setup
 #               and hold, at SS and FF
 #   shift_fast  design repair and hold in shift, at FF alone
@@ -202,7 +204,8 @@ top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_E
 	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(if $(and $(filter shift_%,$(1)),$(top_routed)),TOP_ECO_SHIFT_VIEWS=1) \
 	$(call $(if $(filter shift_%,$(1)),top_openroad_shift,top_openroad),$(CURDIR)/flow/rdp_top/eco.tcl,$(CURDIR)/$(TOP_WORK)/$(3)/$(1).log) \
-	CORNERS='$(2)' NUM_CORES=$(call top_cores,$(3))
+	CORNERS='$(2)' NUM_CORES=$(call top_cores,$(3)) \
+	$(if $(filter clocks,$(1)),TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_VIEWS)/rdp_lane_typical.lib $$(SRAM_LIB)')
 
 # $(1) round, $(2) results of the database it repairs; the round's results are the flow variant $(1).
 define top_eco_round
@@ -211,6 +214,7 @@ define top_eco_round
 		&& mkdir -p $(TOP_WORK)/$(1) $(TOP_WORK)/results/asap7/rdp_top/$(1) \
 		&& signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only parasitics -D lane_views=$(TOP_LANE_VIEWS) \
 			-D results=$(2) --out $(TOP_WORK)/$(1)/signoff \
+		&& $(call top_eco_session,clocks,typical,$(1),$(2)) \
 		&& $(call top_eco_session,func,slow fast,$(1),$(2)) \
 		&& $(call top_eco_session,shift_fast,fast,$(1),$(2)) \
 		&& $(call top_eco_session,shift_slow,slow,$(1),$(2)) \

@@ -97,11 +97,45 @@ proc cell_masters {} {
 # extraction then replaces them on every net that it holds. A cell swapped or removed outside the repair
 # commands leaves the estimator out of step (EST-0104), so both are loaded again after such edits. The
 # fillers go before any of this: removing them is such an edit.
+# A net whose pins have changed since the routed top (a new buffer on it, a load moved to another net) keeps
+# its old RC network in that SPEF, which does not reach the new pin, and the pin then reads no wire: in run
+# 017 a clock leaf buffer 74 um from its driver read none, and the round's hold repair left four endpoints
+# 12.9 ps short at FF. Such nets are dropped from the SPEF that a session reads (spef_drop.py) and keep the
+# placement estimate.
+proc changed_nets {} {
+  if {![info exists ::routed_nets]} {
+    if {![file exists $::eco_dir/routed_nets.tcl]} {
+      return {}
+    }
+    source $::eco_dir/routed_nets.tcl
+    set ::routed_nets $routed_nets
+  }
+  set changed {}
+  dict for {name terms} [net_signatures] {
+    if {![dict exists $::routed_nets $name] || [dict get $::routed_nets $name] ne $terms} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
 proc load_parasitics {} {
   estimate_parasitics -placement
   set corner_names {slow SS typical TT fast FF}
+  set changed [changed_nets]
+  set listing $::eco_dir/$::step.changed_nets.txt
+  set file [open $listing w]
+  puts $file [join $changed \n]
+  close $file
+  log_step "parasitics: [llength $changed] nets changed since the routed top keep the placement estimate"
   foreach scene [sta::scenes] {
-    read_spef -corner $scene $::env(TOP_ECO_PARASITICS)/[dict get $corner_names $scene].spef
+    set spef $::env(TOP_ECO_PARASITICS)/[dict get $corner_names $scene].spef
+    if {[llength $changed]} {
+      set kept $::eco_dir/$::step.[dict get $corner_names $scene].spef
+      log_step [exec python3 [file join $::flow_dir spef_drop.py] $spef $kept $listing]
+      set spef $kept
+    }
+    read_spef -corner $scene $spef
   }
 }
 
@@ -125,10 +159,19 @@ proc pin_slew_ps {pin} {
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
+# The register clock pins of a leaf net: a clock gate's, a buffer's or an inverter's input is none of them.
+proc register_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    if {[regexp {^(ICG|BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend sinks $pin
+  }
+  return $sinks
+}
+
 proc worst_sink_slew {net} {
   set worst 0.0
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  foreach pin [register_sinks $net] {
     set worst [expr {max($worst, [pin_slew_ps $pin])}]
   }
   return $worst
@@ -138,12 +181,13 @@ proc worst_sink_slew {net} {
 # a channel whose registers spread over the column, run 013): a buffer at their centre drives them.
 # Registers in two groups far apart (run 016: 11 beside the leaf buffer and 4 at 70 um from it) are split
 # at the widest gap along the axis of their larger spread; where that gap is over 20 um, the buffer drives
-# only the group farther from the driver, from that group's centre.
+# only the group farther from the driver, from that group's centre. Only registers move to the new buffer,
+# so that no buffer comes to drive another one alone.
 proc clock_leaf_buffer {net} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+  foreach pin [register_sinks $net] {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     lappend sinks [list $pin $x $y]
   }
@@ -157,9 +201,9 @@ proc clock_leaf_buffer {net} {
   set gap 0
   set cut 0
   for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
-    if {$step > $gap} {
-      set gap $step
+    set spacing [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$spacing > $gap} {
+      set gap $spacing
       set cut $i
     }
   }
@@ -190,8 +234,8 @@ proc clock_leaf_buffer {net} {
     # The worse of the two nets it leaves is judged.
     return [expr {[worst_sink_slew $net] > [worst_sink_slew [get_nets ${name}_net]] ? $net : [get_nets ${name}_net]}]
   }
-  insert_buffer -net [get_full_name $net] -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
-    -location $location
+  insert_buffer -net [get_full_name $net] -load_pins [lmap sink $group {lindex $sink 0}] \
+    -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net -location $location
   return [get_nets ${name}_net]
 }
 set clock_leaf_count 0

@@ -86,7 +86,7 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/rdp_top/global_route.tcl flow/rdp
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 flow/rdp_top/trunk_nets.tcl flow/rdp_top/trunk_hold.tcl \
 	flow/rdp_top/trunk_release.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)
-TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/shift_gates.sdc flow/rdp_top/global_route.tcl $(wildcard flow/rdp_top/eco*_reroute_pins.txt) \
+TOP_ECO_INPUTS = flow/rdp_top/eco.tcl flow/rdp_top/spef_drop.py flow/shift_gates.sdc flow/rdp_top/global_route.tcl $(wildcard flow/rdp_top/eco*_reroute_pins.txt) \
 	constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc flow/rdp_top/trunk_nets.tcl constraints/rdp_shift_lane_ports.sdc \
 	$(TOP_LANE_SHIFT_FILES)
 TOP_ECO_FINAL_INPUTS = flow/rdp_top/final_names.tcl $(TOP_LANE_GDS)

@@ -101,18 +101,22 @@ proc cell_masters {} {
 # its old RC network in that SPEF, which does not reach the new pin, and the pin then reads no wire: in run
 # 017 a clock leaf buffer 74 um from its driver read none, and the round's hold repair left four endpoints
 # 12.9 ps short at FF. Such nets are dropped from the SPEF that a session reads (spef_drop.py) and keep the
-# placement estimate.
+# placement estimate. A net whose pins are the same, on a resized or moved cell, keeps its network.
+proc pin_names {terms} {
+  lsort [lmap term $terms {expr {[lindex $term 0] eq "port" ? [lrange $term 0 1] : [lindex $term 0]}}]
+}
+
 proc changed_nets {} {
-  if {![info exists ::routed_nets]} {
+  if {![info exists ::routed_pins]} {
     if {![file exists $::eco_dir/routed_nets.tcl]} {
       return {}
     }
     source $::eco_dir/routed_nets.tcl
-    set ::routed_nets $routed_nets
+    set ::routed_pins [dict map {name terms} $routed_nets {pin_names $terms}]
   }
   set changed {}
   dict for {name terms} [net_signatures] {
-    if {![dict exists $::routed_nets $name] || [dict get $::routed_nets $name] ne $terms} {
+    if {![dict exists $::routed_pins $name] || [dict get $::routed_pins $name] ne [pin_names $terms]} {
       lappend changed $name
     }
   }
@@ -127,7 +131,7 @@ proc load_parasitics {} {
   set file [open $listing w]
   puts $file [join $changed \n]
   close $file
-  log_step "parasitics: [llength $changed] nets changed since the routed top keep the placement estimate"
+  log_step "parasitics: [llength $changed] nets whose pins changed since the routed top keep the placement estimate"
   foreach scene [sta::scenes] {
     set spef $::env(TOP_ECO_PARASITICS)/[dict get $corner_names $scene].spef
     if {[llength $changed]} {

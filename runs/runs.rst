@@ -157,3 +157,12 @@ Runs
      - 0
      - drawing rules met; 1 routing corner-spacing marker
      - 6,208.2 (standard cells)
+   * - 017
+     - ``rdp_top``
+     - run 016's routed top, one ECO round with the TT clock session and the trunk keep-out, sign-off: FAIL on hold at FF only
+     - +6.6 (sign-off, SS)
+     - 0
+     - -12.9 (func, FF), 4 endpoints; -6.4 (shift, FF)
+     - 0
+     - met; routing rules met
+     - 6,207.7 (standard cells)

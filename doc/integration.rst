@@ -11,10 +11,10 @@ Signals route on M2 to M7 (M5 and below inside the partitions) and the power mes
 leaves no layer free for routing over it.
 
 The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and repaired by one
-post-route ECO round; its routed top (run 016) meets setup, hold, slew and the drawing rules and is open on clock slew at TT on
-four register clock pins and one routing corner-spacing marker, as listed under Known limits. Figures below are from runs 007,
-011 and 016 as named; the generated tables come from the databases named in them and are built again from another database
-with ``make integration INTEGRATION_TOP_ODB=...``.
+post-route ECO round; its routed top (run 017) meets setup, register clock slew, slew, the routing and drawing rules and the IR
+drop, and fails hold at FF on four registers, as listed under Known limits. Figures below are from runs 007, 011, 016 and 017 as
+named; the generated tables come from the databases named in them (``build/run017/6_final.odb`` is run 017's routed top) and are
+built again from another database with ``make integration INTEGRATION_TOP_ODB=...``.
 
 Outline and macros
 ------------------
@@ -196,6 +196,14 @@ inactive.
      - the register port and the channel enables reset, reads in flight finish, and ``riC_ready`` stays low until software enables
        the channel again
 
+The core reset leaves its synchronizer through five copies of one register stage, each placed among its loads and each driving
+them through a buffer tree of its own, so that no register fans out across the die. All five take the synchronizer's output at
+the same edge, so every core register leaves reset in the same cycle. The copies in the routed top, with the cells that their
+trees reach (the synchronous resets' gates in front of the registers) and the partitions whose core reset pin they drive, are
+written by ``make integration-layout``:
+
+.. include:: integration_reset.rst
+
 *Kangra-RDP interface*, Resets, gives the full behaviour and the first access after each reset.
 
 Scan
@@ -327,9 +335,9 @@ The SRAM has a typical Liberty only, with no slow or fast corner, so every figur
 Known limits
 ------------
 
-- The top is open in sign-off (run 016) on four register clock pins with 63.1 ps of slew at TT against 60 ps, and on one
-  corner-spacing marker on M4 between the ``core_clk`` trunk's descent to tap 1 and a signal net. Setup (+0.7 ps at SS), hold
-  in both modes, slew and the drawing rules are met.
+- The top fails sign-off (run 017) on hold at FF on four offset registers of channel 1 (-12.9 ps functional, -6.4 ps in shift),
+  which the post-route ECO moved onto a new clock leaf buffer and then timed without its input wire. Setup (+6.6 ps at SS),
+  register clock slew (55.3 ps at TT), slew, the routing and drawing rules and the IR drop are met.
 - The top's shift sign-off reads the partitions' functional views, so the lane chains' scan ports and the PHY inputs are timed
   against ``scan_clk`` in shift only by flat timing, which passes (run 016). The hand-off shift views of the partition carry
   those arcs, and the post-route ECO repairs shift hold on them.

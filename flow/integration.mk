@@ -21,10 +21,12 @@ integration-layout integration-power integration-fails: NUM_CORES = $(INTEGRATIO
 # OUTLINE, MACROS AND PINS
 integration-layout:
 	mkdir -p $(INTEGRATION_WORK)
-	rm -f $(INTEGRATION_WORK)/integration_outline.rst $(INTEGRATION_WORK)/integration_pins.rst
+	rm -f $(INTEGRATION_WORK)/integration_outline.rst $(INTEGRATION_WORK)/integration_pins.rst \
+		$(INTEGRATION_WORK)/integration_reset.rst
 	INTEGRATION_ODB=$(abspath $(INTEGRATION_TOP_ODB)) INTEGRATION_DOC_DIR=$(CURDIR)/$(INTEGRATION_WORK) \
 		$(call top_openroad,$(CURDIR)/flow/integration/layout.tcl,$(CURDIR)/$(INTEGRATION_WORK)/layout.log)
-	cp $(INTEGRATION_WORK)/integration_outline.rst $(INTEGRATION_WORK)/integration_pins.rst $(INTEGRATION_DOC)/
+	cp $(INTEGRATION_WORK)/integration_outline.rst $(INTEGRATION_WORK)/integration_pins.rst \
+		$(INTEGRATION_WORK)/integration_reset.rst $(INTEGRATION_DOC)/
 
 # GRAY POINTERS
 integration-gray:

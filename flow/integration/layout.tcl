@@ -183,5 +183,66 @@ write_table $channel {edge layer pins} $summary
 write_table $channel {edge port direction layer bits "from (um)" "to (um)"} $table
 close $channel
 
-puts "Wrote the outline and [llength $table] pin rows into $doc_dir"
+# CORE RESET
+# Each copy of the core reset's last stage, where it stands, and what it drives through its buffers and
+# inverters: the partitions and the other cells (the synchronous resets' gates in front of the registers).
+set copies {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_reset_(ch[0-9]|top)_n\$_} [$inst getName] -> copy]} {
+    lappend copies [list $copy $inst]
+  }
+}
+if {[llength $copies] != 5} {
+  puts "FAIL: [llength $copies] copies of the core reset's last stage in $odb, expected 5"
+  exit 1
+}
+set rows {}
+foreach entry [lsort -index 0 $copies] {
+  lassign $entry copy inst
+  set outputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}}] ""]
+  set nets $outputs
+  set buffers 0
+  set cells 0
+  set partitions {}
+  set xs {}
+  set ys {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master getType] eq "BLOCK"} {
+        lappend partitions [$load getName]
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        incr buffers
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+        continue
+      }
+      incr cells
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  lassign [$inst getLocation] x y
+  set span [expr {[llength $xs] ? "[um [tcl::mathfunc::min {*}$xs]] to [um [tcl::mathfunc::max {*}$xs]]" : "-"}]
+  lappend rows [list "``[$inst getName]``" "[um $x], [um $y]" $buffers $cells \
+    [expr {[llength $partitions] ? [join [lmap name [lsort -dictionary $partitions] {string cat "``" $name "``"}] ", "] : "-"}] $span]
+}
+set channel [open $doc_dir/integration_reset.rst w]
+puts $channel $banner
+puts $channel ""
+write_table $channel {"copy" "at (um)" "buffers and inverters" "cells driven" "partitions" "cells from x (um)"} $rows
+close $channel
+
+puts "Wrote the outline, [llength $table] pin rows and [llength $rows] core reset copies into $doc_dir"
 exit 0

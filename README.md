@@ -6,17 +6,20 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-![Routed top after its post-route ECO (run 016): eight lane partitions along the south edge, eight SRAMs above them](runs/016_top.png)
+![Routed top after its post-route ECO (run 017): eight lane partitions along the south edge, eight SRAMs above them](runs/017_top.png)
 
 **The top is not signed off yet.** The partition `rdp_lane` gives SIGNOFF PASS (run 007) and PASS with `signoff run --release`,
 both again in run 016 on the current RTL.
 The top `rdp_top` was rebuilt in run 016 from synthesis: the core reset's last stage in one copy per channel, the `core_clk`
 trunk, split and taps routed alone on M6 and M7 at 0.160 um and held through both detailed routes, the scan ports' buffer lines,
-and one post-route ECO round on sign-off's own parasitics. Its sign-off meets setup (+0.7 ps at SS), hold in both modes at every
-corner (+5.1 ps), every port budget, slew, the drawing rules, LVS, the IR drop and the die area goal, and is open on two rows of
-`signoff/pending`: clock slew at TT on 4 of 7,765 register clock pins (63.1 ps against 60) and one corner-spacing marker on M4
-beside the trunk. The project's clock report, flat timing of the whole hierarchy and the scan shift simulation pass. The table
-says what each target stands at and which run measured it; the figures of run 016 come from commit 05f1fc8.
+and a post-route ECO round on sign-off's own parasitics. Run 017 repaired that routed top again with an ECO round that holds
+register clock leaves to sign-off's limit at TT and keeps the router clear of the trunk's descents. Its sign-off meets setup
+(+6.6 ps at SS), register clock slew (55.3 ps at TT), every port budget, slew, the routing and drawing rules, LVS, the IR drop and
+the die area goal, and **fails hold at FF on four registers** (-12.9 ps functional, -6.4 ps in shift): the round's own timing
+read a new clock leaf buffer's 74 um input wire from a stale SPEF network without delay. The ECO now drops such nets from the
+SPEF it reads (commit 1fce809); the round with that change has not been signed off. The project's clock report, the scan shift
+simulation and the four-state check pass; flat timing fails on the same two hold figures. The table says what each target
+stands at and which run measured it; the figures of run 017 come from commit 817b9e0.
 
 ## Targets
 
@@ -28,36 +31,36 @@ says what each target stands at and which run measured it; the figures of run 01
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 100% and 85%; partition 93.3% and 100% by the top bench | `signoff --only mutants`, in CI; run 007 |
 | partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF); PASS with `--release` | runs/007_lane_signoff.rst; the release run in run 013's record |
-| top setup, SS, func | no violation | +0.7 ps (sign-off, partition views); +0.7 ps flat (run 014: -28.0 ps) | runs/016_top_trunk_signoff.rst |
-| top hold, FF and shift | no violation | met in sign-off, +5.1 ps worst; flat timing: func +6.3 ps at FF, shift +9.9 ps at SS and +7.1 ps at FF, the lane chain outputs included | runs/016_top_trunk_signoff.rst |
-| PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | no violation at the ports | all met (table below) | run 016 sign-off |
-| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 530.1 ps and 85.5 ps at SS, routed; port to partition pin 397 to 415 ps against 445 | run 016, `make top-clocks` and flat timing |
-| register clock slew at TT | at most 60 ps | 63.1 ps on 4 of 7,765 top register clock pins (miss; 68.9 ps on 15 in run 014) | run 016 sign-off |
-| slew, every pin at SS, TT and FF | at most 320 ps | met (run 014: 11 pins over at SS, up to 524.8 ps) | run 016 sign-off |
-| die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,950.4 and 53,407.6 um2 | runs 007 and 016 sign-off |
+| top setup, SS, func | no violation | +6.6 ps (sign-off, partition views) and flat (run 016: +0.7 ps; run 014: -28.0 ps) | runs/017_top_clock_leaf_signoff.rst |
+| top hold, FF and shift | no violation | **miss**: -12.9 ps (func, FF) on 4 endpoints and -6.4 ps (shift, FF) on 3, in sign-off and flat timing alike (run 016: met, +5.1 ps) | runs/017_top_clock_leaf_signoff.rst |
+| PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | no violation at the ports | all met (table below) | run 017 sign-off |
+| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 532.5 ps and 88.5 ps at SS, routed; port to partition pin 397 to 413 ps against 445 | run 017, `make top-clocks` |
+| register clock slew at TT | at most 60 ps | 55.3 ps, none of 7,765 top register clock pins over (run 016: 63.1 ps on 4) | run 017 sign-off |
+| slew, every pin at SS, TT and FF | at most 320 ps | met (run 014: 11 pins over at SS, up to 524.8 ps) | run 017 sign-off |
+| die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,950.4 and 53,407.6 um2 | runs 007 and 017 sign-off |
 | partition `core_clk` tree | 150 ps | 107.2 ps at SS, worst of eight, timed flat | runs 011 to 016 flat timing |
 | `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 280.5 ps and 58.3 ps at SS from the top's port | runs 011 to 016 flat timing |
 | Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | at most 123.1 ps at SS and 65.3 ps at FF, all eight lanes timed flat | run 016 flat timing; `make lane-gray`, run 007 |
-| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.48% VDD, 1.21% VSS (top); 1.69% and 1.43% added | runs 007 and 016, `make integration-ir` |
+| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.22% VSS (partition); 1.48% VDD, 1.21% VSS (top); 1.69% and 1.43% added | runs 007 and 017 sign-off (the table of the integration notes is run 016's, the same figures) |
 | SLVT share | at most 25% | 8.0% partition, 10.0% top (routed) | run 016 flat timing |
-| scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains (26,809 flops) pass | `make scan-check`, run 016 |
+| scan chains shift end to end | every chain | routed partition: 3 chains pass; routed top: 36 chains pass | `make scan-check`, run 017 |
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck` |
-| cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,188 at synthesis; 6,597 placed and routed (run 014's count); top 41,187 routed, without fillers and tap cells | run 016; the specification, Sizes and limits |
+| cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,188 at synthesis; 6,597 placed and routed (run 014's count); top 41,178 routed, without fillers and tap cells | run 017; the specification, Sizes and limits |
 
 ### Port budgets
 
-The worst functional slack at each port group, from sign-off's timing tables of run 016 (`make integration-ports`). A port group's
+The worst functional slack at each port group, from sign-off's timing tables of run 017 (`make integration-ports`). A port group's
 input figure is the worst endpoint whose worst path starts at one of its ports, and its output figure the worst of its ports.
 
 | ports | budget | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
 |---|---|---|---|---|---|
 | `phyN_*` | 375 ps in | +205.6 | +88.5 | +381.9 | +40.8 |
-| `riC_*` inputs | 470 ps in | +126.9 | +59.8 | +231.5 | +16.7 |
-| `riC_ready` | 515 ps out | +184.4 | +152.8 | +288.0 | +77.4 |
-| `rrC_ready` | 470 ps in | +47.7 | +31.7 | +193.3 | +14.1 |
-| `rrC_*` outputs | 515 ps out | +110.2 | +88.8 | +267.0 | +37.4 |
-| `axi_*` inputs | 845 ps in | +43.9 | +51.7 | +479.4 | +10.6 |
-| `axi_*` outputs | 845 ps out | +764.3 | +119.2 | +878.0 | +60.4 |
+| `riC_*` inputs | 470 ps in | +124.5 | +58.2 | +229.5 | +17.4 |
+| `riC_ready` | 515 ps out | +185.7 | +153.5 | +287.5 | +77.4 |
+| `rrC_ready` | 470 ps in | +45.3 | +29.1 | +193.5 | +13.6 |
+| `rrC_*` outputs | 515 ps out | +111.6 | +90.0 | +266.5 | +37.2 |
+| `axi_*` inputs | 845 ps in | +43.8 | +51.8 | +479.9 | +10.6 |
+| `axi_*` outputs | 845 ps out | +764.4 | +119.1 | +878.0 | +60.5 |
 
 ## Using it
 
@@ -77,15 +80,18 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 - Stage targets of each level: `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff`, and
   `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-signoff`. A stage reruns only when the
   content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`), one round by default
-  (`TOP_ECO_ROUNDS`). A round has `signoff run --only parasitics` extract the routed top, repairs port buffers, clock leaf slew,
-  slew, setup and hold in both modes on those parasitics (the shift sessions on the partitions' shift views), routes the changed
-  nets again with the trunk held, and writes its final views and GDS in a flow variant of its own (`eco`). Sign-off and the
+  (`TOP_ECO_ROUNDS`). A round has `signoff run --only parasitics` extract the routed top, holds register clock leaves to 56 ps at
+  TT in a session with TT alone, repairs port buffers, slew, setup and hold in both modes on those parasitics (the shift sessions
+  on the partitions' shift views; a net whose pins changed keeps the placement estimate instead of its stale network), routes the
+  changed nets again with the trunk held and a keep-out around the trunk's M4 and M5 descents, and writes its final views and GDS
+  in a flow variant of its own (`eco`). Sign-off and the
   project's own checks read the last round's routed top.
 - `make signoff` runs the partition's sign-off and Gray report beside the top's back end, and the top's clock report, flat
   timing, scan simulation and four-state check beside its sign-off run. Each step's log, wall time and exit status go to
   `build/signoff_steps/`. Threads are pinned per stage in the stamps: eight, and twelve for the top's detailed route and ECO.
   Run 016's top stages took about 3 h 30 min from synthesis to the ECO's final views (detailed route 71 min, ECO round 67 min
-  with its extraction and route), and its sign-off 26 min; a full `make signoff` from an empty `build/` has not been timed.
+  with its extraction and route), and its sign-off 26 min; run 017's ECO round took 78 min with one route (59 min) and 12 min
+  for its final views. A full `make signoff` from an empty `build/` has not been timed.
 - `make views` writes the hand-off views of both levels into `build/views/rdp_lane/` and `build/views/rdp_top/` (GDS, LEF,
   Liberty per corner and mode, netlist, sign-off's SPEF per corner, SDC per mode) and reads every view back (`views-check`,
   with `views-check-fails`). `make integration` rebuilds the generated tables of the integration notes
@@ -110,19 +116,25 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 `signoff/pending` lists what is open, each with its best figure and cause. In short:
 
-- Register clock slew at TT: 63.1 ps on 4 of 7,765 pins (60 allowed) in run 016, down from 68.9 ps on 15 pins in run 014 and 93.1
-  ps on 1,277 in run 011. The ECO sizes clock leaves to 75 ps at SS, a limit set from run 011's TT/SS ratio of 0.70.
-- One corner-spacing marker on M4 in sign-off's routing check, between the trunk's descent to tap 1's buffer and `net5825`. Both
-  detailed routes hold the trunk as special wires, and the router spaced this net too closely at a corner.
-- The fix for both is a second ECO round with a lower SS limit for clock leaves and `net5825` routed again. It has not been run.
-- Setup meets by 0.7 ps. The worst path now starts at `any_lane_in_reset`, the one register that carries the OR of the lanes'
+- Hold at FF on four offset registers of channel 1: -12.9 ps functional and -6.4 ps in shift (run 017), in sign-off and flat
+  timing alike. The ECO's clocks session moved these registers onto a new leaf buffer 74 um from their old driver, and the
+  round's later sessions read the old leaf net from sign-off's SPEF of the routed top, whose network does not reach the new
+  buffer's input, so hold repair counted that wire as no delay. Commit 1fce809 drops every net whose pins changed from the SPEF
+  that an ECO session reads; the round with it had not finished its route when this was written, and is not signed off.
+- Run 017 closed run 016's other two rows: register clock slew at TT is 55.3 ps (60 allowed) after the clocks session split the
+  leaf whose registers lay 92.6 um apart, and the corner-spacing marker beside `core_tap_1`'s descent is gone since the ECO's route
+  keeps other nets out of a margin around the trunk's M4 and M5 shapes.
+- Setup meets by 6.6 ps. The worst path starts at `any_lane_in_reset`, the one register that carries the OR of the lanes'
   reset states to every channel, the same die-wide fan-out that the core reset had before its copies.
-- The trunk, split and taps lie 98 to 100% on M6 and M7 (tap 3 82.5%), and `core_clk` reaches the top's registers in 530.1 ps
-  (595 allowed) and the partition pins in 397 to 415 ps (445). The core reset's last stage in one copy per channel removed the
-  die-wide reset paths that set the worst setup of runs 013 and 014.
+- The trunk, split and taps lie 98 to 100% on M6 and M7 (tap 3 82.5%), and `core_clk` reaches the top's registers in 532.5 ps
+  (595 allowed) and the partition pins in 397 to 413 ps (445).
+- The ECO's route can stop on a pin of an unchanged net without an access point (DRT-1231, once in run 017); the round's pin
+  file (`flow/rdp_top/eco_reroute_pins.txt`) routes such nets again, and the route session was then run again alone.
 - The branch balance's delay buffers take names that can be the names of nets, which sign-off's extraction check reads as
   unannotated; `final_names.tcl` renames those nets before the final views. The balance's own naming is unchanged.
-- `make signoff` has not been run from a clean checkout with this flow. Run 016's stages ran one by one in this work folder.
+- `make signoff` has not been run from a clean checkout with this flow. Runs 016 and 017 ran stage by stage in this work folder.
+- The hand-off views, the integration notes' tables (but the port table above) and the top's release run are still those of
+  earlier runs and wait for the signed-off top.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
   They cap only the synthesized netlist, which is 5,271 and 35,188 cells, and the specification corrects the planned sizes.
 - Release 1.0 has not been cut: the partition passes `signoff run --release`, the top is not signed off.

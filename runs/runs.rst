@@ -166,3 +166,12 @@ Runs
      - 0
      - met; routing rules met
      - 6,207.7 (standard cells)
+   * - 018
+     - ``rdp_top``
+     - run 016's routed top, one ECO round with changed nets kept off the stale SPEF, sign-off: OPEN on hold at FF only
+     - +19.1 (sign-off, SS)
+     - 0
+     - -10.1 (func, FF), 3 endpoints; -3.5 (shift, FF)
+     - 0
+     - met; routing rules met
+     - 6,206.3 (standard cells)

@@ -6,20 +6,21 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-![Routed top after its post-route ECO (run 017): eight lane partitions along the south edge, eight SRAMs above them](runs/017_top.png)
+![Routed top after its post-route ECO (run 018): eight lane partitions along the south edge, eight SRAMs above them](runs/018_top.png)
 
 **The top is not signed off yet.** The partition `rdp_lane` gives SIGNOFF PASS (run 007) and PASS with `signoff run --release`,
 both again in run 016 on the current RTL.
 The top `rdp_top` was rebuilt in run 016 from synthesis: the core reset's last stage in one copy per channel, the `core_clk`
 trunk, split and taps routed alone on M6 and M7 at 0.160 um and held through both detailed routes, the scan ports' buffer lines,
-and a post-route ECO round on sign-off's own parasitics. Run 017 repaired that routed top again with an ECO round that holds
-register clock leaves to sign-off's limit at TT and keeps the router clear of the trunk's descents. Its sign-off meets setup
-(+6.6 ps at SS), register clock slew (55.3 ps at TT), every port budget, slew, the routing and drawing rules, LVS, the IR drop and
-the die area goal, and **fails hold at FF on four registers** (-12.9 ps functional, -6.4 ps in shift): the round's own timing
-read a new clock leaf buffer's 74 um input wire from a stale SPEF network without delay. The ECO now drops such nets from the
-SPEF it reads (commit 1fce809); the round with that change has not been signed off. The project's clock report, the scan shift
-simulation and the four-state check pass; flat timing fails on the same two hold figures. The table says what each target
-stands at and which run measured it; the figures of run 017 come from commit 817b9e0.
+and a post-route ECO round on sign-off's own parasitics. Runs 017 and 018 repaired that routed top again with an ECO round that
+holds register clock leaves to sign-off's limit at TT and keeps the router clear of the trunk's descents. Run 017's sign-off meets
+setup (+6.6 ps at SS), register clock slew (55.3 ps at TT), every port budget, slew, the routing and drawing rules, LVS, the IR
+drop and the die area goal, and **fails hold at FF on the four offset registers of channel 1** that the round moved onto a new
+clock leaf buffer (-12.9 ps functional, -6.4 ps in shift): its own timing read the buffer's 74 um input wire from a stale SPEF
+network without delay. Run 018 (commit 1fce809) keeps such nets off the stale SPEF: setup +19.1 ps, and hold still misses on three
+of those registers (-10.1 ps functional, -3.5 ps in shift), which sign-off lists as open. The project's clock report, the scan
+shift simulation and the four-state check pass on run 017; flat timing fails there on the same two hold figures. The table says
+what each target stands at and which run measured it; run 017's figures come from commit 817b9e0, run 018's from 1fce809.
 
 ## Targets
 
@@ -31,8 +32,8 @@ stands at and which run measured it; the figures of run 017 come from commit 817
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 100% and 85%; partition 93.3% and 100% by the top bench | `signoff --only mutants`, in CI; run 007 |
 | partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF); PASS with `--release` | runs/007_lane_signoff.rst; the release run in run 013's record |
-| top setup, SS, func | no violation | +6.6 ps (sign-off, partition views) and flat (run 016: +0.7 ps; run 014: -28.0 ps) | runs/017_top_clock_leaf_signoff.rst |
-| top hold, FF and shift | no violation | **miss**: -12.9 ps (func, FF) on 4 endpoints and -6.4 ps (shift, FF) on 3, in sign-off and flat timing alike (run 016: met, +5.1 ps) | runs/017_top_clock_leaf_signoff.rst |
+| top setup, SS, func | no violation | +19.1 ps (run 018 sign-off); +6.6 ps in run 017, sign-off and flat (run 016: +0.7 ps; run 014: -28.0 ps) | runs/018_top_eco_spef_signoff.rst |
+| top hold, FF and shift | no violation | **miss**: -10.1 ps (func, FF) and -3.5 ps (shift, FF) on 3 endpoints (run 018); -12.9 and -6.4 ps in run 017, in sign-off and flat timing alike (run 016: met, +5.1 ps) | runs/018_top_eco_spef_signoff.rst |
 | PHY inputs 375 ps; read issue 470 ps; read return 515 ps; registers 845 ps | no violation at the ports | all met (table below) | run 017 sign-off |
 | `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 532.5 ps and 88.5 ps at SS, routed; port to partition pin 397 to 413 ps against 445 | run 017, `make top-clocks` |
 | register clock slew at TT | at most 60 ps | 55.3 ps, none of 7,765 top register clock pins over (run 016: 63.1 ps on 4) | run 017 sign-off |
@@ -90,8 +91,8 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   timing, scan simulation and four-state check beside its sign-off run. Each step's log, wall time and exit status go to
   `build/signoff_steps/`. Threads are pinned per stage in the stamps: eight, and twelve for the top's detailed route and ECO.
   Run 016's top stages took about 3 h 30 min from synthesis to the ECO's final views (detailed route 71 min, ECO round 67 min
-  with its extraction and route), and its sign-off 26 min; run 017's ECO round took 78 min with one route (59 min) and 12 min
-  for its final views. A full `make signoff` from an empty `build/` has not been timed.
+  with its extraction and route), and its sign-off 26 min; run 018's ECO round took about 86 min (route 54 min, final views
+  13 min). A full `make signoff` from an empty `build/` has not been timed.
 - `make views` writes the hand-off views of both levels into `build/views/rdp_lane/` and `build/views/rdp_top/` (GDS, LEF,
   Liberty per corner and mode, netlist, sign-off's SPEF per corner, SDC per mode) and reads every view back (`views-check`,
   with `views-check-fails`). `make integration` rebuilds the generated tables of the integration notes
@@ -116,23 +117,23 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 `signoff/pending` lists what is open, each with its best figure and cause. In short:
 
-- Hold at FF on four offset registers of channel 1: -12.9 ps functional and -6.4 ps in shift (run 017), in sign-off and flat
-  timing alike. The ECO's clocks session moved these registers onto a new leaf buffer 74 um from their old driver, and the
-  round's later sessions read the old leaf net from sign-off's SPEF of the routed top, whose network does not reach the new
-  buffer's input, so hold repair counted that wire as no delay. Commit 1fce809 drops every net whose pins changed from the SPEF
-  that an ECO session reads; the round with it had not finished its route when this was written, and is not signed off.
+- Hold at FF on the offset registers of channel 1: -10.1 ps functional and -3.5 ps in shift on three endpoints (run 018; run
+  017: -12.9 and -6.4 ps on four, in sign-off and flat timing alike). The ECO's clocks session moves these registers onto a new
+  leaf buffer 74 um from their old driver, and the round's hold repair times that branch before it is routed: from a stale SPEF
+  network without the wire in run 017, from the placement estimate in run 018, which still reads their clock about 25 ps early.
+  The next attempt is a second ECO round on sign-off's extraction of the routed result; it has not been run.
 - Run 017 closed run 016's other two rows: register clock slew at TT is 55.3 ps (60 allowed) after the clocks session split the
   leaf whose registers lay 92.6 um apart, and the corner-spacing marker beside `core_tap_1`'s descent is gone since the ECO's route
   keeps other nets out of a margin around the trunk's M4 and M5 shapes.
-- Setup meets by 6.6 ps. The worst path starts at `any_lane_in_reset`, the one register that carries the OR of the lanes'
-  reset states to every channel, the same die-wide fan-out that the core reset had before its copies.
+- Setup meets by 19.1 ps in run 018 (6.6 ps in run 017, from `any_lane_in_reset`, the one register that carries the OR of the
+  lanes' reset states to every channel).
 - The trunk, split and taps lie 98 to 100% on M6 and M7 (tap 3 82.5%), and `core_clk` reaches the top's registers in 532.5 ps
   (595 allowed) and the partition pins in 397 to 413 ps (445).
 - The ECO's route can stop on a pin of an unchanged net without an access point (DRT-1231, once in run 017); the round's pin
   file (`flow/rdp_top/eco_reroute_pins.txt`) routes such nets again, and the route session was then run again alone.
 - The branch balance's delay buffers take names that can be the names of nets, which sign-off's extraction check reads as
   unannotated; `final_names.tcl` renames those nets before the final views. The balance's own naming is unchanged.
-- `make signoff` has not been run from a clean checkout with this flow. Runs 016 and 017 ran stage by stage in this work folder.
+- `make signoff` has not been run from a clean checkout with this flow. Runs 016 to 018 ran stage by stage in this work folder.
 - The hand-off views, the integration notes' tables (but the port table above) and the top's release run are still those of
   earlier runs and wait for the signed-off top.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.

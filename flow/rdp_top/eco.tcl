@@ -100,8 +100,13 @@ proc cell_masters {} {
 # A net whose pins have changed since the routed top (a new buffer on it, a load moved to another net) keeps
 # its old RC network in that SPEF, which does not reach the new pin, and the pin then reads no wire: in run
 # 017 a clock leaf buffer 74 um from its driver read none, and the round's hold repair left four endpoints
-# 12.9 ps short at FF. Such nets are dropped from the SPEF that a session reads (spef_drop.py) and keep the
-# placement estimate. A net whose pins are the same, on a resized or moved cell, keeps its network.
+# 12.9 ps short at FF. Such nets are dropped from the SPEF that a session reads (spef_drop.py). A net whose
+# pins are the same, on a resized or moved cell, keeps its network.
+# read_spef replaces the scene's parasitics as a whole, so a dropped net is left with pin loads alone, not
+# with the placement estimate made before it: in run 018 that leaf net read 8.6 fF and no wire delay at FF,
+# the registers' clock 24 ps earlier than sign-off's 336.6 ps, and hold missed by 10.1 ps there. Each
+# dropped net is estimated again after the read; on run 018's routed top that reads the branch at 18.1 ps
+# against sign-off's 16.7, and the worst of those endpoints at -12.1 ps against sign-off's -10.1.
 proc pin_names {terms} {
   lsort [lmap term $terms {expr {[lindex $term 0] eq "port" ? [lrange $term 0 1] : [lindex $term 0]}}]
 }
@@ -131,7 +136,7 @@ proc load_parasitics {} {
   set file [open $listing w]
   puts $file [join $changed \n]
   close $file
-  log_step "parasitics: [llength $changed] nets whose pins changed since the routed top keep the placement estimate"
+  log_step "parasitics: [llength $changed] nets whose pins changed since the routed top get the placement estimate"
   foreach scene [sta::scenes] {
     set spef $::env(TOP_ECO_PARASITICS)/[dict get $corner_names $scene].spef
     if {[llength $changed]} {
@@ -140,6 +145,13 @@ proc load_parasitics {} {
       set spef $kept
     }
     read_spef -corner $scene $spef
+  }
+  foreach name $changed {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      error "ECO $::step: the changed net $name is not found for its estimate"
+    }
+    est::estimate_parasitic_net $net
   }
 }
 

@@ -86,3 +86,8 @@ change; it has not been run.
 Own checks on this top: ``make top-clocks``: CLOCK REPORT PASSED; at SS top registers 443.9 to 528.9 ps, SRAM pins 486.3 to
 492.8 ps, partition pins 396.9 to 413.1 ps (445 allowed), insertion 528.9 ps (595), skew 85.0 ps (100); at FF insertion 342.7
 ps, skew 67.5 ps. ``make flat-timing``: FLAT TIMING FAIL, 2 misses, the same as sign-off's (-10.1 ps functional and -3.5 ps shift hold at FF). The scan shift simulation and the four-state check were not run on this top (run 017's pass).
+
+Correction (run 019): the nets kept off the stale SPEF did not keep their placement estimate. ``read_spef`` replaces a scene's
+parasitics wholesale, so after the read those nets had their pin capacitance and no wire: the new clock branch of the offset
+registers read 0 ps of wire, and ``u_status.counter_clear_q[22]`` read -16.2 ps for the same reason. Commit c971030 estimates each
+such net again after the read; run 019's record gives the figures.

@@ -175,3 +175,12 @@ Runs
      - 0
      - met; routing rules met
      - 6,206.3 (standard cells)
+   * - 019
+     - ``rdp_top``
+     - run 016's routed top, one ECO round with the changed nets estimated after the SPEF read; not signed off (work folder lost)
+     - +6.0 (ECO's own timing, SS)
+     - not read
+     - +12.9 (ECO's own timing, func, FF)
+     - not read
+     - 0 after the ECO's route
+     - not read

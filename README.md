@@ -18,7 +18,10 @@ setup (+6.6 ps at SS), register clock slew (55.3 ps at TT), every port budget, s
 drop and the die area goal, and **fails hold at FF on the four offset registers of channel 1** that the round moved onto a new
 clock leaf buffer (-12.9 ps functional, -6.4 ps in shift): its own timing read the buffer's 74 um input wire from a stale SPEF
 network without delay. Run 018 (commit 1fce809) keeps such nets off the stale SPEF: setup +19.1 ps, and hold still misses on three
-of those registers (-10.1 ps functional, -3.5 ps in shift), which sign-off lists as open. The project's clock report, the scan
+of those registers (-10.1 ps functional, -3.5 ps in shift), which sign-off lists as open. The cause of both misses was that
+`read_spef` replaces the estimate made before it, so those nets read no wire at all; commit c971030 estimates them after the read.
+Its round (run 019) read hold +12.9 ps and setup +6.0 ps in the ECO's own timing, but was never signed off: its work folder was
+lost with its machine. Run 020 builds commit c971030 with `make signoff` from an empty `build/`. The project's clock report, the scan
 shift simulation and the four-state check pass on run 017; flat timing fails there on the same two hold figures. The table says
 what each target stands at and which run measured it; run 017's figures come from commit 817b9e0, run 018's from 1fce809.
 
@@ -119,9 +122,10 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 - Hold at FF on the offset registers of channel 1: -10.1 ps functional and -3.5 ps in shift on three endpoints (run 018; run
   017: -12.9 and -6.4 ps on four, in sign-off and flat timing alike). The ECO's clocks session moves these registers onto a new
-  leaf buffer 74 um from their old driver, and the round's hold repair times that branch before it is routed: from a stale SPEF
-  network without the wire in run 017, from the placement estimate in run 018, which still reads their clock about 25 ps early.
-  The next attempt is a second ECO round on sign-off's extraction of the routed result; it has not been run.
+  leaf buffer 74 um from their old driver, and the round's hold repair timed that branch with no wire: from a stale SPEF network
+  in run 017, and as pin capacitance alone in run 018, since `read_spef` replaces the estimate made before it. Commit c971030
+  estimates each such net after the read (a probe on run 018's top: 18.1 ps of wire on the branch against 16.7 ps extracted).
+  Its round (run 019) was not signed off, and run 020 builds it from a clean checkout.
 - Run 017 closed run 016's other two rows: register clock slew at TT is 55.3 ps (60 allowed) after the clocks session split the
   leaf whose registers lay 92.6 um apart, and the corner-spacing marker beside `core_tap_1`'s descent is gone since the ECO's route
   keeps other nets out of a margin around the trunk's M4 and M5 shapes.
@@ -133,7 +137,8 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   file (`flow/rdp_top/eco_reroute_pins.txt`) routes such nets again, and the route session was then run again alone.
 - The branch balance's delay buffers take names that can be the names of nets, which sign-off's extraction check reads as
   unannotated; `final_names.tcl` renames those nets before the final views. The balance's own naming is unchanged.
-- `make signoff` has not been run from a clean checkout with this flow. Runs 016 to 018 ran stage by stage in this work folder.
+- `make signoff` from an empty `build/` has not yet finished: run 020 (commit c971030) is its first run, and its record gives
+  the wall time of each stage reached. Runs 016 to 019 ran stage by stage in one work folder.
 - The hand-off views, the integration notes' tables (but the port table above) and the top's release run are still those of
   earlier runs and wait for the signed-off top.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
@@ -148,7 +153,8 @@ Known weaknesses, also in the specification's Known limits and the testbench not
   shows only in outputs that are not specified while `out_valid` is low. The partition's `burst_avail` in the cycle after a pop
   is checked only by its unit bench, which does not count at a release.
 - The top's shift sign-off reads the partitions' functional views, because sign-off keys a macro's Liberty by corner only and
-  puts no mode's `vars` into macro paths (`--only macros` then looks for a file named with `$lane_mode`). Its shift constraints
+  puts no mode's `vars` into macro paths (`--only macros` then looks for a file named with `$lane_mode`; tried again with
+  `signoff` 1.6d, the same). Its shift constraints
   therefore time the lane chains' scan ports and the PHY inputs against the lane clock ports, while the partitions' lane
   registers run on `scan_clk` in shift. Flat timing (`make flat-timing`) times those paths on the real netlists against
   `scan_clk` and stands in for sign-off there. The ECO's shift sessions read the partitions' shift views with the same

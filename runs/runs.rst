@@ -184,3 +184,12 @@ Runs
      - not read
      - 0 after the ECO's route
      - not read
+   * - 020
+     - both
+     - ``make signoff`` from an empty build folder, commit c971030: partition SIGNOFF PASS (also ``--release``); top routed, stopped in its ECO round
+     - +65.1 (partition, sign-off, SS); top not timed by sign-off
+     - 0 (partition)
+     - +2.7 (partition, shift, FF)
+     - 0 (top global route)
+     - 0 (partition and top detailed route)
+     - 1,950.4 (partition die)

@@ -137,8 +137,11 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   file (`flow/rdp_top/eco_reroute_pins.txt`) routes such nets again, and the route session was then run again alone.
 - The branch balance's delay buffers take names that can be the names of nets, which sign-off's extraction check reads as
   unannotated; `final_names.tcl` renames those nets before the final views. The balance's own naming is unchanged.
-- `make signoff` from an empty `build/` has not yet finished: run 020 (commit c971030) is its first run, and its record gives
-  the wall time of each stage reached. Runs 016 to 019 ran stage by stage in one work folder.
+- `make signoff` from an empty `build/` has not yet finished in one piece: run 020 (commit c971030) reached the top's ECO round
+  in 2 h 39 min (partition 48 min with its views, top synthesis to the routed top 1 h 51 min) and was stopped there; with an ECO
+  round of 86 min (run 019) and sign-off, a whole run comes to about 4 h 35 min. Its partition gives SIGNOFF PASS, also with
+  `--release`, with the figures of run 016, and its routed top gives the ECO the entry figures of run 019 exactly. Runs 016 to 019
+  ran stage by stage in one work folder.
 - The hand-off views, the integration notes' tables (but the port table above) and the top's release run are still those of
   earlier runs and wait for the signed-off top.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.

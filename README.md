@@ -118,14 +118,16 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 ## Open items
 
-`signoff/pending` lists what is open, each with its best figure and cause. In short:
+`signoff/pending` lists what is open, each with its best figure and cause; it holds no row now. In short:
 
-- Hold at FF on the offset registers of channel 1: -10.1 ps functional and -3.5 ps in shift on three endpoints (run 018; run
-  017: -12.9 and -6.4 ps on four, in sign-off and flat timing alike). The ECO's clocks session moves these registers onto a new
-  leaf buffer 74 um from their old driver, and the round's hold repair timed that branch with no wire: from a stale SPEF network
-  in run 017, and as pin capacitance alone in run 018, since `read_spef` replaces the estimate made before it. Commit c971030
-  estimates each such net after the read (a probe on run 018's top: 18.1 ps of wire on the branch against 16.7 ps extracted).
-  Its round (run 019) was not signed off, and run 020 builds it from a clean checkout.
+- Hold at FF on the offset registers of channel 1 missed by -10.1 ps functional and -3.5 ps in shift on three endpoints (run 018;
+  run 017: -12.9 and -6.4 ps on four, in sign-off and flat timing alike). The ECO's clocks session moves these registers onto a
+  new leaf buffer 74 um from their old driver, and the round's hold repair timed that branch with no wire: from a stale SPEF
+  network in run 017, and as pin capacitance alone in run 018, since `read_spef` replaces the estimate made before it. Commit
+  c971030 estimates each such net after the read (a probe on run 018's top: 18.1 ps of wire on the branch against 16.7 ps
+  extracted), and its round (run 019) read hold +12.9 ps at FF in its own timing. The two pending rows of run 018 were removed
+  ahead of run 021, whose sign-off judges that fix on a clean build: a row under which nothing fails makes sign-off fail. If hold
+  still misses there, the run reads FAIL and the rows come back with its figures.
 - Run 017 closed run 016's other two rows: register clock slew at TT is 55.3 ps (60 allowed) after the clocks session split the
   leaf whose registers lay 92.6 um apart, and the corner-spacing marker beside `core_tap_1`'s descent is gone since the ECO's route
   keeps other nets out of a margin around the trunk's M4 and M5 shapes.

@@ -105,7 +105,7 @@ views-top:
 		constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc,$(call views_files,rdp_top),\
 		$(call views_copy,rdp_top,$(VIEWS_TOP_RESULTS)))
 	$(call views_stage,top_parasitics,$(VIEWS_TOP_RESULTS)/6_final.odb signoff/rdp_top.toml,$(call views_spefs,rdp_top),\
-		$(call views_parasitics,rdp_top,-D lane_views=$(LANE_WORK)/views -D results=$(VIEWS_TOP_RESULTS)))
+		$(call views_parasitics,rdp_top,$(TOP_SIGNOFF_VIEWS) -D results=$(VIEWS_TOP_RESULTS)))
 	$(call views_stage,top_abstract,$(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_STAMPS)/top_parasitics.sha256 \
 		$(VIEWS_STAMPS)/lane_abstract.sha256 flow/shift_gates.sdc constraints/rdp_top_func.sdc \
 		constraints/rdp_top_shift.sdc,$(VIEWS_TOP)/rdp_top.lef $(call views_libs,rdp_top),\

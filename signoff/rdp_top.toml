@@ -5,19 +5,54 @@ patience = 3
 # (Kangra-RDP interface, Clocks and resets), and the SDC times the two together.
 related_clocks = [["cfg_clk", "core_clk"]]
 
-# The defaults are the early partition views that CI builds. make top-signoff passes the routed partition's
-# views and the top built on them with -D lane_views and -D results.
+# The defaults are the early partition views that CI builds, which have functional arcs only, so that shift
+# reads them too. make top-signoff passes the routed partition's views, its hand-off shift views and the top
+# built on them with -D lane_views, -D shift_views, -D shift_suffix and -D results.
 [vars]
 lane_views = "build/rdp_top/lane_views"
+shift_views = "build/rdp_top/lane_views"
+shift_suffix = ""
 results = "build/rdp_top/results/asap7/rdp_top/base"
+
+# CORNERS
+# The kit's three corners, under their two names: SS, TT and FF time the functional mode, and WC, TC and BC,
+# the same Liberty and RC, time shift. A macro's Liberty is chosen by corner name, so the partitions are
+# timed in shift by their shift views, whose lane chains run on scan_clk as the partition's do in shift.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/rdp_top_func.sdc"]
+corners = ["SS", "TT", "FF"]
 
+# On the partitions' shift views the lane chains' scan ports and the PHY inputs count from scan_clk, as in
+# flat timing and in the post-route ECO's shift sessions.
 [[mode]]
 name = "shift"
-sdc = ["constraints/rdp_top_shift.sdc"]
+sdc = ["constraints/rdp_top_shift.sdc", "constraints/rdp_shift_lane_ports.sdc"]
+corners = ["WC", "TC", "BC"]
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -31,7 +66,14 @@ gds = "$results/6_final.gds"
 name = "rdp_lane"
 lef = "$lane_views/rdp_lane.lef"
 gds = "build/rdp_lane/results/asap7/rdp_lane/base/6_final.gds"
-lib = { slow = "$lane_views/rdp_lane_slow.lib", typical = "$lane_views/rdp_lane_typical.lib", fast = "$lane_views/rdp_lane_fast.lib" }
+
+[macro.lib]
+SS = "$lane_views/rdp_lane_slow.lib"
+TT = "$lane_views/rdp_lane_typical.lib"
+FF = "$lane_views/rdp_lane_fast.lib"
+WC = "$shift_views/rdp_lane_slow$shift_suffix.lib"
+TC = "$shift_views/rdp_lane_typical$shift_suffix.lib"
+BC = "$shift_views/rdp_lane_fast$shift_suffix.lib"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -40,6 +40,10 @@ top-cts top-grt top-route top-final top-eco top-signoff top-clocks top-clocks-fa
 # views and its ECO reads the functional ones.
 TOP_LANE_SHIFT_VIEWS = build/views/rdp_lane
 TOP_LANE_SHIFT_FILES = $(if $(top_routed),$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_slow_shift.lib $(TOP_LANE_SHIFT_VIEWS)/rdp_lane_fast_shift.lib)
+# Sign-off's variables for the partition's views: on the routed partition, shift is timed by its hand-off
+# shift views (signoff/rdp_top.toml, Corners); early, by the functional views alone.
+TOP_SIGNOFF_VIEWS = -D lane_views=$(TOP_LANE_VIEWS) \
+	$(if $(top_routed),-D shift_views=$(TOP_LANE_SHIFT_VIEWS) -D shift_suffix=_shift)
 top_shift_libs = $(if $(top_routed),SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_slow_shift.lib $$(SRAM_LIB)' \
 	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_SHIFT_VIEWS)/rdp_lane_fast_shift.lib $$(SRAM_LIB)')
 
@@ -212,7 +216,7 @@ define top_eco_round
 	$(call top_stage,$(1),$(TOP_STAMPS)/$(3).sha256 $(TOP_ECO_INPUTS),$(TOP_WORK)/results/asap7/rdp_top/$(1)/6_1_fill.odb,\
 		rm -rf $(TOP_WORK)/$(1) $(TOP_WORK)/results/asap7/rdp_top/$(1) \
 		&& mkdir -p $(TOP_WORK)/$(1) $(TOP_WORK)/results/asap7/rdp_top/$(1) \
-		&& signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only parasitics -D lane_views=$(TOP_LANE_VIEWS) \
+		&& signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only parasitics $(TOP_SIGNOFF_VIEWS) \
 			-D results=$(2) --out $(TOP_WORK)/$(1)/signoff \
 		&& $(call top_eco_session,clocks,typical,$(1),$(2)) \
 		&& $(call top_eco_session,func,slow fast,$(1),$(2)) \
@@ -257,7 +261,7 @@ top-clocks-fails:
 TOP_SIGNOFF_OUT ?= build/signoff/rdp_top
 TOP_SIGNOFF_ARGS ?=
 top-signoff: top-eco
-	signoff run signoff/rdp_top.toml -j $(SIGNOFF_THREADS) -D lane_views=$(TOP_LANE_VIEWS) -D results=$(TOP_ECO_RESULTS) \
+	signoff run signoff/rdp_top.toml -j $(SIGNOFF_THREADS) $(TOP_SIGNOFF_VIEWS) -D results=$(TOP_ECO_RESULTS) \
 		--out $(TOP_SIGNOFF_OUT) $(TOP_SIGNOFF_ARGS)
 
 top-image:

@@ -193,3 +193,12 @@ Runs
      - 0 (top global route)
      - 0 (partition and top detailed route)
      - 1,950.4 (partition die)
+   * - 021
+     - both
+     - ``make signoff`` from an empty build folder (commit d832578; sign-off with commit 3605d39's configuration) in 2 h 16 min: SIGNOFF PASS at both levels, partition ``--release`` PASS, every own check passing; record in ``021_clean_signoff.rst``
+     - +17.5 (top, func, SS); +65.1 (partition)
+     - 0
+     - +1.2 (top, shift, BC, the kit's FF); +7.1 (top, func, FF); +2.7 (partition)
+     - 0 (top global route)
+     - 0 (sign-off's drc and routing at both levels)
+     - 53,407.6 (top die), 1,950.4 (partition die)

@@ -10,11 +10,10 @@ beside the AXI4-Lite port, and ``core_clk`` enters at the northeast corner.
 Signals route on M2 to M7 (M5 and below inside the partitions) and the power mesh covers the whole core on M8 and M9, so the block
 leaves no layer free for routing over it.
 
-The block is not signed off. The partition passes its sign-off (run 007). The top is routed to GDS and repaired by one
-post-route ECO round; its routed top (run 017) meets setup, register clock slew, slew, the routing and drawing rules and the IR
-drop, and fails hold at FF on four registers, as listed under Known limits. Figures below are from runs 007, 011, 016 and 017 as
-named; the generated tables come from the databases named in them (``build/run017/6_final.odb`` is run 017's routed top) and are
-built again from another database with ``make integration INTEGRATION_TOP_ODB=...``.
+The block is signed off: the partition and the top give SIGNOFF PASS in both modes at every corner and pass the release bars
+of the sign-off command (run 021, built from an empty work folder). Figures below are from run 021 unless a run is named; the
+generated tables come from the databases named in them (``build/rdp_top/results/asap7/rdp_top/eco/6_final.odb`` is the top after
+its post-route ECO round) and are built again from another database with ``make integration INTEGRATION_TOP_ODB=...``.
 
 Outline and macros
 ------------------
@@ -57,7 +56,7 @@ the top's M6 straps join where they cross them. An SRAM's supply bars on M4 are 
 The SoC feeds each rail through the M9 straps at points on a 50 um grid, VDD and VSS columns offset by 22.4 um. The IR limit of 3%
 per rail is shared between the levels, because their drops add: 0.8% in the partition, which is fed over its M5 pins, and 2.2% in
 the top. The drops below are the static sign-off figures on the workload's power at SS, with ideal supplies at the feed points, from
-the partition's sign-off (run 007) and the top's (run 014). The sum adds the worst point of each level, which lie in different
+the partition's and the top's sign-off of run 021. The sum adds the worst point of each level, which lie in different
 places, so it is an upper bound. The top's figure rests on the SRAMs' estimated power (see Estimates).
 
 .. include:: integration_ir.rst
@@ -73,10 +72,11 @@ own on its copy in the workload (``u_lane0``).
 
 .. include:: integration_power.rst
 
-These are not sign-off's figures. Sign-off gives 86.98 mW at SS, because its limits add 3 mW to each SRAM for the IR drop, and
-the IR drop above is taken on that power. Our session also reads no activity on the outputs of the partitions' and SRAMs' views
-and on the pins that they drive (the power engine keeps none behind a register arc of a macro), and those count as idle. For the
-top's own cells it therefore gives 15.17 mW at SS, where sign-off gives 15.35 mW.
+These are not sign-off's figures. Sign-off gives 87.07 mW at SS (run 021), because its limits add 3 mW to each SRAM for the IR
+drop, and the IR drop above is taken on that power. Our session also reads no activity on the outputs of the partitions' and SRAMs'
+views and on the pins that they drive (the power engine keeps none behind a register arc of a macro), and those count as idle. For
+the top's own cells it therefore gives 15.26 mW at SS, where sign-off's total less the SRAMs (48.03 mW) and the partitions
+(23.53 mW) leaves 15.51 mW.
 
 The SRAM share is an estimate. The kit's ``fakeram7_64x256`` Liberty has one typical corner, which gives the same 3.0 mW per macro
 at both corners.
@@ -110,7 +110,7 @@ Clocks
 
 ``core_clk`` passes a scan mux beside its port and a buffered trunk to the die's centre line, from which a balanced split feeds
 one tap per channel. Each tap drives its two partitions' ``core_clk`` pins, its SRAM pair and its channel's registers, so the east
-partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 016) are:
+partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 021) are:
 
 .. list-table::
    :header-rows: 1
@@ -121,34 +121,34 @@ partitions are not clocked ahead of the west ones. The routed arrivals from the 
      - FF mean (ps)
      - FF range (ps)
    * - ``core_clk``, top registers (7,524)
-     - 480.1
-     - 444.5 to 530.1
-     - 301.5
-     - 275.5 to 345.4
+     - 479.6
+     - 444.3 to 531.3
+     - 301.1
+     - 275.3 to 346.8
    * - ``core_clk``, SRAM clock pins (8)
-     - 490.9
-     - 486.7 to 493.7
-     - 301.8
-     - 298.8 to 304.2
+     - 490.6
+     - 486.7 to 492.9
+     - 301.6
+     - 298.7 to 303.8
    * - ``core_clk``, partition pins (8)
-     - 404.1
-     - 397.3 to 414.6
-     - 256.8
-     - 251.9 to 265.6
+     - 403.6
+     - 396.9 to 413.4
+     - 256.5
+     - 251.6 to 264.8
    * - ``core_clk``, partition registers
      -
-     - 486.3 to 515.0
+     - 486.0 to 513.8
      -
-     - 306.2 to 327.2
+     - 305.9 to 326.3
    * - ``cfg_clk``, top registers
-     - 419.0
-     - 397.5 to 440.1
-     - 245.3
-     - 223.4 to 263.7
+     - 418.9
+     - 397.3 to 439.2
+     - 245.2
+     - 223.3 to 263.5
 
 The read-issue, read-return and register port budgets count from the mean arrival of their clock at the block's registers, so the
-SoC balances its own registers on these ports against that mean: 480.1 ps at SS and 301.5 ps at FF for ``core_clk``, 419.0 ps and
-245.3 ps for ``cfg_clk``. The insertion is 530.1 ps against 595 ps and the skew over the top, the SRAMs and the partitions 85.5 ps
+SoC balances its own registers on these ports against that mean: 479.6 ps at SS and 301.1 ps at FF for ``core_clk``, 418.9 ps and
+245.2 ps for ``cfg_clk``. The insertion is 531.3 ps against 595 ps and the skew over the top, the SRAMs and the partitions 87.0 ps
 against 100 ps at SS.
 
 ``cfg_clk`` must reach its port with its rising edges aligned with every second rising edge of ``core_clk`` at its port, since the
@@ -158,7 +158,7 @@ delay on the scan input of one clock mux keeps the two trees as far apart at FF 
 
 Each ``lane_rclkN`` runs straight from its pin to the partition above it (9.3 ps at SS) and is muxed with ``scan_clk`` inside. The
 PHY inputs of lane ``N`` are timed against the ``lane_rclkN`` edge at the port that launches them, with an input delay of at most
-375 ps and at least 0 ps. Flat timing of runs 011 and 013 gives 280.4 ps of insertion and 58.3 ps of skew at SS from the port, with the
+375 ps and at least 0 ps. Flat timing of run 021 gives 280.4 ps of insertion and 58.3 ps of skew at SS from the port, with the
 capture registers 42.2 ps ahead of the rest of the tree. ``lane_rclk`` is divided from the read strobe and may stop, and the PHY
 must give these rising edges:
 
@@ -212,7 +212,7 @@ Scan
 The block has 36 chains, shifted on ``scan_clk`` at 200 MHz. ``scan_mode`` high selects ``scan_clk`` at every clock mux, in the top
 and in each partition, and ``scan_en`` high selects the scan input of every scan flop. Both are held low in functional use, as are
 ``scan_clk`` and ``scan_in``. Every chain stays on one clock tree, so it needs no lockup latch. A chain with an odd number of flops
-shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, runs 011, 013 and 014).
+shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, run 021).
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ shifts out inverted. The lengths are those of the scan shift simulation of the r
    * - 24 to 34
      - top
      - ``core_clk``
-     - 683 (24, 25, 27, 29, 31, 33) and 684
+     - 683 (24 and 29) and 684
      - the chains of 683
    * - 35
      - top
@@ -243,7 +243,7 @@ shifts out inverted. The lengths are those of the scan shift simulation of the r
      - 239
      - yes
 
-The 26,805 scan flops load in 956 shift cycles, 4.78 us at 200 MHz. Only shift is timed in test mode, and capture with
+The 26,809 scan flops load in 956 shift cycles, 4.78 us at 200 MHz. Only shift is timed in test mode, and capture with
 ``scan_mode`` high and ``scan_en`` low has no mode of its own.
 
 Constraints
@@ -276,8 +276,11 @@ analysis, and give every port its budget:
 
 Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cells are derated by 5% early and late, the SRAM by 10%. Inputs are
 driven by ``BUFx4_ASAP7_75t_R`` and outputs load 8 fF. In ``shift`` every tree runs on ``scan_clk``, which is also defined on the
-``core_clk`` and ``cfg_clk`` ports. The lane ports carry a clock of their own, ``scan_lane_clk``, with the same waveform, because
-the partitions' views have functional arcs only and time their lane chains against their ``lane_rclk`` pins.
+``core_clk`` and ``cfg_clk`` ports. The lane ports carry a clock of their own, ``scan_lane_clk``, with the same waveform, for the
+partitions' functional views, which time their lane chains against their ``lane_rclk`` pins; the tree and global-route stages
+read those views in shift. On the partitions' shift views, as sign-off, flat timing and the post-route ECO read them,
+``constraints/rdp_shift_lane_ports.sdc`` follows the shift SDC and counts the PHY inputs and the lane chains' scan ports from
+``scan_clk`` with the same budgets. The top's shift SDC in the views (``rdp_top_shift.sdc``) is the two files together.
 
 An SDC is read after the netlist, the Liberty of the corner and the parasitics. It sets propagated clocks when the Tcl variable
 ``::clock_tree_built`` is 1 before it is read. It takes its port budgets from the mean clock arrival at the registers of the loaded
@@ -316,9 +319,9 @@ Gray pointer crossings
 
 Every Gray pointer bit must reach its first synchronizer flop within 750 ps of its launch register, and the bits of one pointer must
 arrive within 300 ps of each other, in all eight lanes at SS and FF. Flat timing of the routed hierarchy (``make flat-timing``, run
-011) times every lane in place. The lanes read alike because each partition is the same layout and the pointer paths lie inside it.
-The partition timed alone (``make lane-gray``, run 007) gives the same figures at SS, and at FF a write pointer spread of 19.3 ps
-where flat timing reads 18.8 ps.
+021) times every lane in place. The lanes read alike because each partition is the same layout and the pointer paths lie inside it.
+The partition timed alone (``make lane-gray``, run 021) gives at FF a worst bit of 65.3 ps and a write pointer spread of 19.3 ps,
+where flat timing reads 65.3 and 18.8 ps.
 
 .. include:: integration_gray.rst
 
@@ -335,12 +338,10 @@ The SRAM has a typical Liberty only, with no slow or fast corner, so every figur
 Known limits
 ------------
 
-- The top fails sign-off (run 017) on hold at FF on four offset registers of channel 1 (-12.9 ps functional, -6.4 ps in shift),
-  which the post-route ECO moved onto a new clock leaf buffer and then timed without its input wire. Setup (+6.6 ps at SS),
-  register clock slew (55.3 ps at TT), slew, the routing and drawing rules and the IR drop are met.
-- The top's shift sign-off reads the partitions' functional views, so the lane chains' scan ports and the PHY inputs are timed
-  against ``scan_clk`` in shift only by flat timing, which passes (run 016). The hand-off shift views of the partition carry
-  those arcs, and the post-route ECO repairs shift hold on them.
+- The top's hold margins are small: +7.1 ps functional at FF and +1.2 ps in shift at FF (run 021 sign-off), the latter on
+  ``rr0_ready`` with its minimum input delay of 0 ps against ``scan_clk``.
+- The top's Liberty views are written with one corner loaded per session, from sign-off's parasitics; they time the block's
+  ports as seen at its pins and leave out paths inside it, as any abstract does.
 - An extra burst inside a gap-free stream is found only at the next gap, and an overflow while the channel flushes is not counted.
 - After a lane reset with a stopped ``lane_rclk``, the write side's synchronized read pointer can be stale for about six lane edges.
   The channel is in its quiet period then and drops lane data anyway.

@@ -32,11 +32,17 @@ define views_stage
 endef
 
 # COPIES
+# A mode's SDC is the one that sign-off reads: the top's shift SDC with the lane ports counted from scan_clk
+# (constraints/rdp_shift_lane_ports.sdc), as on the partitions' shift views (signoff/rdp_top.toml).
+views_sdc_rdp_lane_func = constraints/rdp_lane_func.sdc
+views_sdc_rdp_lane_shift = constraints/rdp_lane_shift.sdc
+views_sdc_rdp_top_func = constraints/rdp_top_func.sdc
+views_sdc_rdp_top_shift = constraints/rdp_top_shift.sdc constraints/rdp_shift_lane_ports.sdc
 # $(1) level, $(2) final results
 views_copy = mkdir -p $(VIEWS)/$(1) \
 	&& cp $(2)/6_final.gds $(VIEWS)/$(1)/$(1).gds \
 	&& cp $(2)/6_final.v $(VIEWS)/$(1)/$(1).v \
-	&& for mode in $(VIEWS_MODES); do cp constraints/$(1)_$$mode.sdc $(VIEWS)/$(1)/$(1)_$$mode.sdc || exit 1; done
+	$(foreach mode,$(VIEWS_MODES),&& cat $(views_sdc_$(1)_$(mode)) > $(VIEWS)/$(1)/$(1)_$(mode).sdc)
 
 # PARASITICS
 # Sign-off's own extraction, renamed from its corners SS, TT and FF to the flow's.
@@ -64,7 +70,7 @@ views_abstract = session=$(CURDIR)/$(VIEWS_WORK)/$(1)/$(2)_$(3) && results=$$ses
 	&& rm -rf $$session && mkdir -p $$results \
 	&& ln -s $(CURDIR)/$(4)/6_final.odb $$results/6_final.odb \
 	&& ln -s $(CURDIR)/$(VIEWS)/$(1)/$(1)_$(3).spef $$results/6_final.spef \
-	&& sed '/^[[:space:]]*set_driving_cell/d' constraints/$(1)_$(2).sdc > $$results/6_final.sdc \
+	&& cat $(views_sdc_$(1)_$(2)) | sed '/^[[:space:]]*set_driving_cell/d' > $$results/6_final.sdc \
 	&& ! grep -n set_driving_cell $$results/6_final.sdc \
 	$(if $(filter shift,$(2)),&& cat flow/shift_gates.sdc >> $$results/6_final.sdc) \
 	&& $(5) WORK_HOME=$$session NUM_CORES=$(VIEWS_THREADS) CORNERS=$(3) \
@@ -102,13 +108,13 @@ views_top_macros = $(CURDIR)/$(VIEWS_LANE)/rdp_lane_$(2)_$(1).lib $$(SRAM_LIB)
 
 views-top:
 	$(call views_stage,top_copy,$(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_TOP_RESULTS)/6_final.v \
-		constraints/rdp_top_func.sdc constraints/rdp_top_shift.sdc,$(call views_files,rdp_top),\
+		$(views_sdc_rdp_top_func) $(views_sdc_rdp_top_shift),$(call views_files,rdp_top),\
 		$(call views_copy,rdp_top,$(VIEWS_TOP_RESULTS)))
 	$(call views_stage,top_parasitics,$(VIEWS_TOP_RESULTS)/6_final.odb signoff/rdp_top.toml,$(call views_spefs,rdp_top),\
 		$(call views_parasitics,rdp_top,$(TOP_SIGNOFF_VIEWS) -D results=$(VIEWS_TOP_RESULTS)))
 	$(call views_stage,top_abstract,$(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_STAMPS)/top_parasitics.sha256 \
 		$(VIEWS_STAMPS)/lane_abstract.sha256 flow/shift_gates.sdc constraints/rdp_top_func.sdc \
-		constraints/rdp_top_shift.sdc,$(VIEWS_TOP)/rdp_top.lef $(call views_libs,rdp_top),\
+		$(views_sdc_rdp_top_shift),$(VIEWS_TOP)/rdp_top.lef $(call views_libs,rdp_top),\
 		$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 			$(call views_abstract,rdp_top,$(mode),$(corner),$(VIEWS_TOP_RESULTS),$(VIEWS_TOP_ORFS),\
 				$(call views_top_macros,$(mode),$(corner))) &&)) true)

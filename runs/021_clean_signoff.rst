@@ -153,3 +153,8 @@ both levels reads back", 0 misses in each mode). ``make integration`` rebuilt th
 this top (``build/rdp_top/results/asap7/rdp_top/eco/6_final.odb``) and gave the port budget table of the README.
 
 Picture: ``runs/021_top.png`` (``make top-final-image``, the routed top after its ECO round).
+
+After the sign-off, the views' shift SDC of the top became the one that sign-off reads (``rdp_top_shift.sdc`` followed by
+``constraints/rdp_shift_lane_ports.sdc``); ``make views-top`` wrote the top's views again with it and ``make views-check`` read
+every view back ("every view of both levels reads back"). ``make views-check-fails`` and ``make integration-fails`` caught all
+their faults. The top's ``signoff run --release`` (own folder, eight threads) on this top: SIGNOFF PASS, 30 passed.

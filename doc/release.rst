@@ -4,7 +4,8 @@ Kangra-RDP release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit whose message begins "Release 1.0". Its design and flow are those that run 021 built from an empty work
+Release 1.0 is commit e6174f4 ("Release 1.0"). ``make signoff`` from a clean checkout of it, with an empty work folder
+(run 022, 2 h 7 min), gave SIGNOFF PASS at both levels, every own check passing, and every figure of run 021 unchanged. Its design and flow are those that run 021 built from an empty work
 folder and signed off: the stages by the flow of commit d832578, sign-off, the project's checks, the views and the integration
 notes with the configuration of commit 3605d39 and the views' constraints of the release commit. Between commit d832578 and the
 release commit no RTL, constraint file or flow stage input changed; the changes are the sign-off configuration (shift timed on the

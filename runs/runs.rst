@@ -202,3 +202,12 @@ Runs
      - 0 (top global route)
      - 0 (sign-off's drc and routing at both levels)
      - 53,407.6 (top die), 1,950.4 (partition die)
+   * - 022
+     - both
+     - ``make signoff`` of the release commit e6174f4 from a clean checkout and an empty build folder in 2 h 7 min: SIGNOFF PASS at both levels, every own check passing, every figure equal to run 021's
+     - +17.5 (top, func, SS); +65.1 (partition)
+     - 0
+     - +1.2 (top, shift, BC); +2.7 (partition)
+     - 0 (top global route)
+     - 0 (sign-off's drc and routing at both levels)
+     - 53,407.6 (top die), 1,950.4 (partition die)

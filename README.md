@@ -8,15 +8,15 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 
 ![Routed top after its post-route ECO round (run 021): eight lane partitions along the south edge, eight SRAMs above them](runs/021_top.png)
 
-**Both levels are signed off.** `make signoff` from an empty `build/` (run 021, 2 h 16 min on 15 cores) builds the partition and
+**Both levels are signed off.** `make signoff` from an empty `build/` (runs 021 and 022, 2 h 16 min and 2 h 7 min on 15 cores) builds the partition and
 the top to GDS and gives SIGNOFF PASS for `rdp_lane` and `rdp_top` in both modes at every corner, with every project check
 passing: flat timing, the clock report, the Gray pointer report, the scan shift simulation and the four-state check. Both levels
 also pass `signoff run --release`. Release 1.0 is described in *Kangra-RDP release notes*: its commit, the
 verdict of each level and mode, the views delivered and the known limits.
 
-The figures below come from run 021: its stages were built by the flow of commit d832578 and signed off with the configuration
-of commit 3605d39, which times the top's shift mode on the partitions' shift views. Earlier runs are named where a figure is
-theirs.
+The figures below come from run 021, and run 022 repeated every one of them: `make signoff` from a clean checkout of the
+release commit e6174f4 with an empty `build/`, 2 h 7 min, SIGNOFF PASS at both levels and every own check passing. Earlier runs
+are named where a figure is theirs.
 
 ## Targets
 

@@ -874,9 +874,14 @@ foreach inst [$block getInsts] {
 # (run 024), the new cells left the detailed route with about 1,500 violations after nine passes in the
 # channels' return-port areas, against none left by release 1.0's round after seven.
 set new_cells [lmap inst [$block getInsts] {expr {[dict exists $cells_before [$inst getName]] ? [continue] : $inst}}]
-set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 1 -right 1
+# dpl's own call takes the database instances: their names hold escaped brackets that a name lookup misses.
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
-set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 0 -right 0
+foreach inst $new_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

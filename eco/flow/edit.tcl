@@ -205,6 +205,15 @@ proc unloaded {inst} {
   return [expr {$outputs > 0}]
 }
 
+proc clock_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [string match clkload* [$inst getName]]
+}
+
 set removed {}
 set sweep 1
 while {$sweep} {
@@ -214,6 +223,9 @@ while {$sweep} {
     if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
     if {[string match ICG* [$master getName]] || [string match TAP* [$master getName]]} continue
     if {![unloaded $inst]} continue
+    # The clock tree's dummy loads (clkload*) have no load by design: they balance their leaf nets, and the
+    # edit leaves the released tree as it is.
+    if {[clock_load $inst]} continue
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {

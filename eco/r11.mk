@@ -103,8 +103,10 @@ r11-check-patch-fails:
 # changed is routed again. The functional repair runs at each corner alone (func_slow, func_fast, setup at SS,
 # then hold at SS and at FF again), since with both corners loaded the SDC's reference register for the port budgets sat 111 ps after
 # the mean arrival at SS, which judged the 600 ps rrC_ready budget wrongly. A second round (R11_ECO_ROUNDS) repairs the first one's routed result on
-# sign-off's extraction of it, as the release's second round does; its variant is then the final one.
-R11_ECO_ROUNDS = r11
+# sign-off's extraction of it, as the release's second round does; its variant is then the final one. The
+# first round's repairs see the new and rewired nets only on placement estimates: on its routed result
+# sign-off read setup -120.7 ps at SS and 481 pins over the slew limit, so the second round is part of the build.
+R11_ECO_ROUNDS = r11 r11b
 R11_VARIANT = $(lastword $(R11_ECO_ROUNDS))
 # $(1) session, $(2) corners, $(3) round, $(4) its input database
 r11_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_SPLIT=1 TOP_ECO_ALLOW_CONGESTION=1 TOP_ECO_DIR=$(CURDIR)/$(R11_WORK)/$(3) TOP_ECO_INPUT=$(CURDIR)/$(4) \

@@ -597,14 +597,29 @@ proc nearest {inst candidates} {
   return $best
 }
 
+set enable_nets [dict create]
 foreach flop $new_flops {
   set neighbour [nearest $flop $released_flops]
   set iterm [$flop findITerm SE]
   unwire [$iterm getNet]
   $iterm disconnect
   $iterm connect [unwire [[$neighbour findITerm SE] getNet]]
+  dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
 }
 log_step "[llength $new_flops] new flops swapped to scan flops"
+# A scan enable net that now has more loads than a tree group gets a tree of its own. The round's repairs
+# leave it alone, since both modes hold scan_en constant; on the first ECO route its nets drove up to 141
+# new scan enable pins each and sign-off read 613 ps of slew at SS on them.
+set enable_trees 0
+set enable_buffers $tree_count
+dict for {name net} $enable_nets {
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  if {$loads > $tree_size + 4} {
+    buffer_tree $net
+    incr enable_trees
+  }
+}
+log_step "$enable_trees scan enable nets buffered, [expr {$tree_count - $enable_buffers}] buffers"
 
 # Chains of the released top, traced through the hold buffers that shift repair put on scan paths: a flop's
 # successor is the first scan input reached from its QN through buffers alone.

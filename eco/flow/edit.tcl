@@ -772,8 +772,7 @@ close $file
 # CLOCKS
 # The skid entry's gate hangs on the net of its channel's port data gate, and drives one BUFx12 for each 16
 # registers, as the release tree builds a large gate. The new ungated registers get a BUFx12 leaf of their
-# own beside the released leaf of the channel's port valid register, on that leaf's input net, so that no
-# released leaf takes more load.
+# own on the port data gate's clock net, so that no released leaf takes more load.
 set leaf_master [$db findMaster BUFx12_ASAP7_75t_R]
 set leaf_size 16
 
@@ -850,20 +849,19 @@ dict for {channel sinks} $ungated {
   foreach name $gates {
     [[$block findInst $name] findITerm CLK] connect [unwire $gate_root]
   }
-  set valid [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "$channel.u_return_port.rr_valid*"] 0]
-  set valid_leaf [net_driver [[[$block findInst $valid] findITerm CLK] getNet]]
-  set leaf_root [[$valid_leaf findITerm A] getNet]
-  set leaves [leaf_buffers $channel.u_return_port.ungated_clock $leaf_root $registers]
+  set leaves [leaf_buffers $channel.u_return_port.ungated_clock $gate_root $registers]
   lappend new_leaves {*}$leaves
-  dict set ungated_leaves $channel [list $leaves $valid]
-  log_step "$channel: skid gate on [$gate_root getName], [llength $registers] ungated registers on a leaf from [$leaf_root getName]"
+  dict set ungated_leaves $channel $leaves
+  log_step "$channel: skid gate on [$gate_root getName], [llength $registers] ungated registers on a leaf from [$gate_root getName]"
 }
 
 # TRIM
-# Each new ungated leaf hangs beside the leaf of its channel's port valid register, and is trimmed with the
-# release's delay buffers to the mean arrival of the port registers that it sits among (rr_valid, rr_tag,
-# rr_beat, rr_err), at SS on the placement estimate, since its skid valid and handshake registers are on the
-# rrC_ready port path and must stay near the mean. The skid gate's branch copies the port data gate's.
+# Each new ungated leaf hangs on the clock net of its channel's port data gate, beside the gate, and is trimmed
+# with the release's delay buffers to the mean arrival of the channel's port registers (rr_data, rr_valid,
+# rr_tag, rr_beat, rr_err), at SS on the placement estimate. Its registers share rrC_ready with the port data
+# registers: hung beside the port valid register's leaf instead, sign-off read them 52 ps after the port
+# registers' mean at SS, and the round's hold repair left four buffers (75 ps at SS) on the ready net, which
+# every port data register's select waits for. The skid gate's branch copies the port data gate's.
 source [file join $::env(R11_SOURCE) flow rdp_top clock_arrivals.tcl]
 source [file join $::env(R11_SOURCE) flow rdp_top trunk_balance.tcl]
 set ::clock_tree_built 1
@@ -871,9 +869,9 @@ read_sdc [file join $::env(R11_SOURCE) constraints rdp_top_func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 dict for {channel entry} $ungated_leaves {
-  lassign $entry leaves valid
+  set leaves $entry
   set port_pins [get_pins -quiet [list $channel.u_return_port.rr_valid*/CLK $channel.u_return_port.rr_tag*/CLK \
-    $channel.u_return_port.rr_beat*/CLK $channel.u_return_port.rr_err*/CLK]]
+    $channel.u_return_port.rr_beat*/CLK $channel.u_return_port.rr_err*/CLK $channel.u_return_port.rr_data*/CLK]]
   set target [mean_arrival $port_pins slow]
   foreach leaf $leaves {
     set pins [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {

@@ -563,6 +563,87 @@ foreach net [$block getNets] {
 }
 log_step "$trees nets with more than [expr {$tree_size + 4}] new loads buffered, $tree_count buffers"
 
+# LATE SELECT INVERSES
+# Each port register bit selects in one AO22 between its offer (A2, with rrC_ready on A1) and its held value
+# (B2, with the inverse of rrC_ready on B1). Synthesis gives each channel's inverse one inverter on the ready
+# net, whose 142 loads the trees above buffer behind the ready tree: the inverse then passed two trees in
+# series, about 150 ps at SS of the 310 ps that 600 ps of input delay leaves (run 025, trial 8). Each group
+# buffer of the ready tree gets an inverter of its own for the B1 pins of its own loads, and the old inverse
+# with its tree goes.
+set inverter_master [$db findMaster INVx3_ASAP7_75t_SL]
+if {$inverter_master eq "NULL"} {
+  utl::error FLW 972 "ECO edit: INVx3_ASAP7_75t_SL is missing."
+}
+set inverse_of [dict create]
+set old_inverse_nets [dict create]
+foreach cell [$block getInsts] {
+  if {![string match *.u_return_port.u_*_select.g_bit*.u_cell [$cell getName]]} continue
+  set select_net [[$cell findITerm A1] getNet]
+  set low_pin [$cell findITerm B1]
+  dict set old_inverse_nets [[$low_pin getNet] getName] [$low_pin getNet]
+  set key [$select_net getName]
+  if {![dict exists $inverse_of $key]} {
+    set index [dict size $inverse_of]
+    set inverter [odb::dbInst_create $block $inverter_master "r11_select_low_$index"]
+    set output [odb::dbNet_create $block "r11_select_low_${index}_net"]
+    [$inverter findITerm A] connect [unwire $select_net]
+    [$inverter findITerm Y] connect $output
+    dict set inverse_of $key [list $inverter $output {}]
+  }
+  lassign [dict get $inverse_of $key] inverter output members
+  unwire [$low_pin getNet]
+  $low_pin disconnect
+  $low_pin connect $output
+  dict set inverse_of $key [list $inverter $output [concat $members [list $cell]]]
+}
+dict for {key entry} $inverse_of {
+  lassign $entry inverter output members
+  place_at_mean $inverter $members
+}
+# The old inverse and its tree, from the loads back: a new cell whose output net was an old inverse net, or
+# fed one, and now drives nothing.
+set removed_inverse 0
+set sweep 1
+while {$sweep} {
+  set sweep 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || ![unloaded $inst]} continue
+    set output_nets [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+    set old 0
+    foreach net $output_nets {
+      if {$net ne "NULL" && [dict exists $old_inverse_nets [$net getName]]} {
+        set old 1
+      }
+    }
+    if {!$old} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set old_inverse_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+    dict for {key value} $new_insts {
+      if {$value eq $inst} {
+        dict unset new_insts $key
+      }
+    }
+    foreach net $output_nets {
+      if {$net ne "NULL"} {
+        unwire $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $output_nets {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset old_inverse_nets [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed_inverse
+    set sweep 1
+  }
+}
+log_step "[dict size $inverse_of] inverters for the late selects' B1 pins, one per ready tree group; $removed_inverse cells of the old inverses removed"
+
 # SCAN CHAINS
 # Each new flop takes the scan enable of the nearest flop of the released top.
 set released_flops {}

@@ -227,5 +227,14 @@ Runs
      - not read
      - +15.0 (round's own timing, FF)
      - 58 (global route, left to the detailed route)
-     - 9,152 after the third detailed-route pass, still running
+     - 9,152 after the third detailed-route pass; 576 after the fourteenth, where the session's end stopped it (run 025)
+     - 53,407.6 (die, unchanged)
+   * - 025
+     - ``rdp_top``
+     - release 1.1 ECO, trials 6 to 9 (``make r11-final``): trial 6 routed (no overflow, detailed route to 0 violations) and signed off in its own folder, SIGNOFF FAIL (slack, slew, clocks, two M3 corner spacings); trials 7 to 9 fix the dummy loads, scan enable nets, the ungated leaf and the late selects' inverse; trial 9's full build running; record in ``025_r11_eco_trials.rst``
+     - -120.7 (trial 6 sign-off, func, SS); +1.4 (trial 9, round's own timing, SS)
+     - -5,308 (trial 6 sign-off, 323 endpoints)
+     - -57.1 (trial 6 sign-off, func, FF); +15.0 (trial 9, round's own timing, FF)
+     - 0 (trial 6)
+     - 0 (trial 6, router's own check); 2 (M3.S.6, sign-off)
      - 53,407.6 (die, unchanged)

@@ -12,8 +12,8 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 `rdp_top` in both modes at every corner, with every project check passing, also with `signoff run --release` (runs 021 and 022,
 `make signoff-r10`). Release 1.1 moves the input delay of `rrC_ready` to 600 ps. Release 1.0's top misses that by 72.0 ps at SS
 (run 023), so the return port becomes a registered-ready stage with one skid entry, carried to the routed top as an ECO
-(`eco/`, see Using it). The ECO's edit, its check against the patched synthesis and its repair sessions run; its first complete
-route and sign-off are the open items below. *Kangra-RDP release notes* describes release 1.0: its commit, the verdict of each
+(`eco/`, see Using it). The ECO's edit, its check against the patched synthesis, its repair sessions and its route run; its
+first routed top failed sign-off on timing, slew and two spacing errors (run 025), and its timing closure is the open item below. *Kangra-RDP release notes* describes release 1.0: its commit, the verdict of each
 level and mode, the views delivered and the known limits.
 
 The figures below are release 1.0's, from run 021, and run 022 repeated every one of them: `make signoff-r10`'s sequence from a
@@ -84,7 +84,8 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   `make r11-edit` patches release 1.0's final routed database (`eco/flow/patch_netlist.py` finds the changed cones,
   `eco/flow/edit.tcl` edits, places, swaps and stitches the new flops and builds their clock leaves, `eco/flow/check_patch.py`
   compares the edited netlist with the patched synthesis by random simulation), and `make r11-eco` runs the release's
-  post-route round from the copy, on the patched constraints, into the flow variant `r11`. `make r11-before` times release 1.0's
+  post-route round from the copy, on the patched constraints, twice: into the flow variant `r11`, then on sign-off's extraction
+  of that into `r11b`, the final one. `make r11-before` times release 1.0's
   top on the patched constraints; `make r11-function` runs lock, design, bench, mutants and coverage on the copy (in CI);
   `make r11-model` and `make r11-channel` run the copy's Murphi models and channel unit bench; `make r11-views`,
   `r11-views-check` and `r11-integration` write release 1.1's views and the integration tables; `make r11-frozen` writes the
@@ -135,19 +136,22 @@ Release 1.1 (the ECO for `rrC_ready` at 600 ps), as far as it has run:
   and coverage (100% of lines and branches) pass on the patched copy, in CI too; the four-state check and the channel unit bench
   pass on it (the bench, mutants and coverage figures from the copy of commit 43221b8). Release 1.0's top timed on the new
   constraints misses by 72.0 ps at SS (run 023).
-- Done in run 024 (five trials, `runs/024_r11_eco_trials.rst`): the ECO's edit of release 1.0's final routed top, which keeps the read buffer's routed logic with `rr_ready` and
-  `rr_valid` substituted, adds 3,697 cells from the patched synthesis (564 flops, four clock gates, the rest the return ports' and
-  `reads_done`'s logic), removes 549 gates left without loads, and passes the comparison with the patched synthesis at 12,122
-  endpoints over 4,096 random cycles (`eco/flow/check_patch.py`, which fails on release 1.0's netlist). The round's own timing,
-  each corner alone with the changed nets on placement estimates, reads setup +11.9 ps and hold +20.4 ps at SS after its SS hold
-  session, and setup +31.8 ps and hold +15.0 ps at FF after its last session, the FF hold repair; shift hold +15.0 ps at FF.
-- Open: the round's route. In run 024 its global route ended with 58 overflowed edges, left to the detailed route, whose
-  violations fell from 29,065 to 938 over twelve passes (release 1.0's round: 5,811 to 0 in seven), clustered in the four
-  return-port areas where the new cells sit packed beside the port registers; the first detailed route had stopped on a pin
-  without an access point (DRT-1231), whose net is now routed again (`eco/flow/r11_reroute_pins.txt`). The edit now keeps a free
-  site beside each new cell while legalizing, so the next `make r11-final` runs the edit and the round again. The final views, the frozen table (`make r11-frozen`), sign-off of the ECO'd top with and
-  without `--release`, the own checks on it, the views and integration tables of release 1.1, its README tables and release notes,
-  and a clean-checkout `make signoff` of the release 1.1 commit follow from the routed result.
+- Done in runs 024 and 025 (trials 1 to 9, `runs/024_r11_eco_trials.rst`, `runs/025_r11_eco_trials.rst`): the ECO's edit of
+  release 1.0's final routed top, which keeps the read buffer's routed logic with `rr_ready` and `rr_valid` substituted, adds the
+  patched synthesis's 3,697 cells (564 flops, four clock gates), removes the 242 gates left without loads (the clock tree's dummy
+  loads stay), gives the new flops' scan enable nets and the late selects' inverse of `rrC_ready` trees of their own, hangs the
+  new registers' clock leaves beside the port data gate, and passes the comparison with the patched synthesis at 12,122 endpoints
+  over 4,096 random cycles (`eco/flow/check_patch.py`, which fails on release 1.0's netlist). Padded by a site on each side while
+  legalized, the new cells route: trial 6's global route ended without overflow and its detailed route reached 0 violations.
+- Open: timing closure of the routed ECO. Trial 6's routed top failed sign-off (own folder; run 025): setup -120.7 ps at SS, hold
+  -57.1 ps at FF, 481 pins over the slew limit, a register clock slew of 240.6 ps at TT, a port register 51.7 ps from the port
+  registers' mean (46.9 allowed) and two M3 corner-to-corner spacings beside the trunk tap net; lock, design, bench, coverage,
+  mutants, gate simulation, equivalence, RTL, structure, crossings, LVS, power and IR drop passed. Trials 7 to 9 fix what that
+  showed, and `make r11-final` now runs a second round on sign-off's extraction of the first. Trial 9's round reads setup
+  +1.4 ps at SS and hold +15.0 ps at FF on its own, before its route; its full build was running when this was written. Still
+  to come on a routed, passing top: the frozen table (`make r11-frozen`), sign-off with and without `--release`, the own checks,
+  the views and integration tables of release 1.1, its README tables and release notes, and a clean-checkout `make signoff` of
+  the release 1.1 commit.
 
 `signoff/pending` lists what is open, each with its best figure and cause; it holds no row, since both levels of release 1.0
 pass. Closed in run 021, and what still deserves attention:

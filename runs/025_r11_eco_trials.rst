@@ -131,6 +131,12 @@ Open after this run
 
 - The first round's repairs judge the new nets on placement estimates, which read about 130 ps better than sign-off on the
   routed trial 6; whether the second round recovers that is not known yet.
+- On trial 9's database at the start of its setup session (own OpenSTA script, SS, as above), the worst path runs from
+  ``rr3_ready`` through three hold buffers at the port (99 ps), the ready tree (76 ps), a new inverter and the AO22 into
+  ``u_channel3.u_return_port.rr_beat[1]``: -36.3 ps, with that register clocked 85 ps before the port budget's reference in this
+  script (484.0 ps; sign-off's mean of the port registers was 448.9 ps in trial 6). Hold repair buffers the ready net at the
+  port, where every port register's select waits for it; which late register asked for it has not been read. Holding the
+  ready nets' trunk from buffering, so that hold delay goes onto the branches that need it, is the next step to try.
 - ``func_fast`` repairs hold at FF on 636 endpoints, nearly all in the channels' deskew settings registers (222 buffers, trial
   8), and the next session, the setup session at SS, starts 60 to 100 ps below the ``func_slow`` result. Which of those
   buffers cost setup at SS has not been read.

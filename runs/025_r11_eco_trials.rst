@@ -1,12 +1,12 @@
-Run 025: the release 1.1 ECO, trials 6 to 9: a routed top, its sign-off and what it showed
-==========================================================================================
+Run 025: the release 1.1 ECO, trials 6 to 10: a routed top, its sign-off and what it showed
+===========================================================================================
 
 Run 024 left the fifth trial of the release 1.1 ECO in its detailed route, which the end of that session stopped at 576
 violations after fourteen passes. This run takes the ECO from the same released database
-(``build/rdp_top/results/asap7/rdp_top/eco``, release 1.0's routed top of runs 021 and 022) through the edit and the round four
+(``build/rdp_top/results/asap7/rdp_top/eco``, release 1.0's routed top of runs 021 and 022) through the edit and the round five
 more times, each with the fixes that the one before showed, on 15 cores with the threads pinned as the stamps give them (eight,
 twelve for the round's sessions and route). Trial 6 was routed and signed off (into a folder of its own, with four threads);
-trial 7 was stopped in its detailed route; trials 8 and 9 were judged on the round's own timing before the route.
+trial 7 was stopped in its detailed route; trials 8 to 10 were judged on the round's own timing before the route, trial 9 then built in full.
 
 Trial 6: the first routed top
 -----------------------------
@@ -124,6 +124,27 @@ Against trial 6 (+10.6 ps after the SS hold session, -120.7 ps at sign-off once 
 than before, so the second round on sign-off's extraction stays in the build. ``make r11-final`` with both rounds was started
 on trial 9 in the build's own folder at the end of this run; its route had not finished when this record was written.
 
+Trial 10: the ready trees held from hold repair (not kept)
+----------------------------------------------------------
+
+A variant of the round's script, in the separate work folder and not committed, set ``dbNet::setDoNotTouch`` on every net of the
+ready trees (the port net, the ready tree and the late selects' inverters, 160 to 189 nets) around each hold repair and cleared
+it after. The hold buffers then went behind the AO22s instead of at the port, and the round's own timing came out no better:
+
+.. code-block:: text
+
+   ECO func_slow: after repair, slow: setup 21.7 ps, hold -38.5 ps
+   ECO func_fast: after repair, fast: setup 142.8 ps, hold 15.0 ps
+   ECO setup: on entry, slow: setup -57.7 ps, hold 30.0 ps
+   ECO setup: after repair, slow: setup 8.3 ps, hold 26.5 ps
+   ECO hold_slow: after repair, slow: setup -0.6 ps, hold 26.3 ps
+   ECO hold_fast: after repair, fast: setup 122.1 ps, hold 15.0 ps
+
+At the start of its setup session the worst path (own OpenSTA script, SS) runs from ``rr3_ready`` through the ready tree, an
+inverter and the AO22, then two hold buffers (92 ps) into ``u_channel3.u_return_port.rr_data[101]``, whose clock arrives 67 ps
+before the port budget's reference in that script. The hold that the FF sessions ask for on these inputs is real to the round,
+wherever it is put; why the port data registers need it at FF while they sit early at SS has not been read at FF.
+
 Sign-off, the own checks, the views and the integration tables of release 1.1 have not run on any routed trial but trial 6.
 
 Open after this run
@@ -135,8 +156,8 @@ Open after this run
   ``rr3_ready`` through three hold buffers at the port (99 ps), the ready tree (76 ps), a new inverter and the AO22 into
   ``u_channel3.u_return_port.rr_beat[1]``: -36.3 ps, with that register clocked 85 ps before the port budget's reference in this
   script (484.0 ps; sign-off's mean of the port registers was 448.9 ps in trial 6). Hold repair buffers the ready net at the
-  port, where every port register's select waits for it; which late register asked for it has not been read. Holding the
-  ready nets' trunk from buffering, so that hold delay goes onto the branches that need it, is the next step to try.
+  port, where every port register's select waits for it; which late register asked for it has not been read. Trial 10 held
+  the ready trees from hold repair, and the delay went behind the selects instead, for no gain.
 - ``func_fast`` repairs hold at FF on 636 endpoints, nearly all in the channels' deskew settings registers (222 buffers, trial
   8), and the next session, the setup session at SS, starts 60 to 100 ps below the ``func_slow`` result. Which of those
   buffers cost setup at SS has not been read.

@@ -143,7 +143,19 @@ it after. The hold buffers then went behind the AO22s instead of at the port, an
 At the start of its setup session the worst path (own OpenSTA script, SS) runs from ``rr3_ready`` through the ready tree, an
 inverter and the AO22, then two hold buffers (92 ps) into ``u_channel3.u_return_port.rr_data[101]``, whose clock arrives 67 ps
 before the port budget's reference in that script. The hold that the FF sessions ask for on these inputs is real to the round,
-wherever it is put; why the port data registers need it at FF while they sit early at SS has not been read at FF.
+wherever it is put. The same script at FF, on trial 10's database before its FF session (``func_slow``'s result), shows why:
+
+.. code-block:: text
+
+   corner  port budget's reference  u_channel3.u_return_port.rr_data[38]/CLK  register against reference
+   SS      484.0 ps                 416.7 ps (rr_data[101])                   67 ps early: setup loses it
+   FF      260.3 ps                 314.9 ps                                  55 ps late: hold must add it
+
+   FF hold, rr3_ready to rr_data[38]: released hold buffer, ready tree, AO22: 68.1 ps of path, +2.2 ps before any repair
+   (required: 55 ps of clock, 5.4 ps library hold, 8 ps uncertainty; the round repairs to a 15 ps margin)
+
+The port data registers, behind two clock gates, move 122 ps against the reference between SS and FF, and the ready path must
+fit between the two: the hold that FF needs costs about twice as much at SS, and the round's 15 ps hold margin doubles again.
 
 Sign-off, the own checks, the views and the integration tables of release 1.1 have not run on any routed trial but trial 6.
 
@@ -158,6 +170,9 @@ Open after this run
   script (484.0 ps; sign-off's mean of the port registers was 448.9 ps in trial 6). Hold repair buffers the ready net at the
   port, where every port register's select waits for it; which late register asked for it has not been read. Trial 10 held
   the ready trees from hold repair, and the delay went behind the selects instead, for no gain.
+- The port data registers' clock against the budget's reference swings by 122 ps between SS and FF (trial 10, above). The next
+  trials: bring that branch's arrival nearer the reference at both corners, or let the ready inputs' hold repair work to a
+  smaller margin than the round's 15 ps, with sign-off judging the result.
 - ``func_fast`` repairs hold at FF on 636 endpoints, nearly all in the channels' deskew settings registers (222 buffers, trial
   8), and the next session, the setup session at SS, starts 60 to 100 ps below the ``func_slow`` result. Which of those
   buffers cost setup at SS has not been read.

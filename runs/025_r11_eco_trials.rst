@@ -1,12 +1,12 @@
-Run 025: the release 1.1 ECO, trials 6 to 10: a routed top, its sign-off and what it showed
+Run 025: the release 1.1 ECO, trials 6 to 11: a routed top, its sign-off and what it showed
 ===========================================================================================
 
 Run 024 left the fifth trial of the release 1.1 ECO in its detailed route, which the end of that session stopped at 576
 violations after fourteen passes. This run takes the ECO from the same released database
-(``build/rdp_top/results/asap7/rdp_top/eco``, release 1.0's routed top of runs 021 and 022) through the edit and the round five
+(``build/rdp_top/results/asap7/rdp_top/eco``, release 1.0's routed top of runs 021 and 022) through the edit and the round six
 more times, each with the fixes that the one before showed, on 15 cores with the threads pinned as the stamps give them (eight,
 twelve for the round's sessions and route). Trial 6 was routed and signed off (into a folder of its own, with four threads);
-trial 7 was stopped in its detailed route; trials 8 to 10 were judged on the round's own timing before the route, trial 9 then built in full.
+trial 7 was stopped in its detailed route; trials 8, 10 and 11 were judged on the round's own timing before the route; trial 9 was judged so and then built in full.
 
 Trial 6: the first routed top
 -----------------------------
@@ -156,6 +156,20 @@ wherever it is put. The same script at FF, on trial 10's database before its FF 
 
 The port data registers, behind two clock gates, move 122 ps against the reference between SS and FF, and the ready path must
 fit between the two: the hold that FF needs costs about twice as much at SS, and the round's 15 ps hold margin doubles again.
+
+Trial 11: a 5 ps hold margin (not kept)
+---------------------------------------
+
+Trial 9 again in the separate work folder with ``TOP_ECO_HOLD_MARGIN=5`` on the command line (the round's default is 15 ps):
+
+.. code-block:: text
+
+   ECO func_fast: after repair, fast: setup 118.2 ps, hold 5.0 ps
+   ECO setup: after repair, slow: setup 15.7 ps, hold 18.6 ps
+   ECO hold_slow: after repair, slow: setup -0.9 ps, hold 19.0 ps
+   ECO hold_fast: after repair, fast: setup 135.8 ps, hold 5.1 ps
+
+No better at SS than trial 9's +1.4 ps, with 10 ps less hold margin at FF: the hold margin is not what limits the round's setup.
 
 Sign-off, the own checks, the views and the integration tables of release 1.1 have not run on any routed trial but trial 6.
 

@@ -231,7 +231,7 @@ Runs
      - 53,407.6 (die, unchanged)
    * - 025
      - ``rdp_top``
-     - release 1.1 ECO, trials 6 to 10 (``make r11-final``): trial 6 routed (no overflow, detailed route to 0 violations) and signed off in its own folder, SIGNOFF FAIL (slack, slew, clocks, two M3 corner spacings); trials 7 to 9 fix the dummy loads, scan enable nets, the ungated leaf and the late selects' inverse, trial 10 (held ready trees) gained nothing; trial 9's full build running; record in ``025_r11_eco_trials.rst``
+     - release 1.1 ECO, trials 6 to 11 (``make r11-final``): trial 6 routed (no overflow, detailed route to 0 violations) and signed off in its own folder, SIGNOFF FAIL (slack, slew, clocks, two M3 corner spacings); trials 7 to 9 fix the dummy loads, scan enable nets, the ungated leaf and the late selects' inverse, trials 10 (held ready trees) and 11 (5 ps hold margin) gained nothing; trial 9's full build running; record in ``025_r11_eco_trials.rst``
      - -120.7 (trial 6 sign-off, func, SS); +1.4 (trial 9, round's own timing, SS)
      - -5,308 (trial 6 sign-off, 323 endpoints)
      - -57.1 (trial 6 sign-off, func, FF); +15.0 (trial 9, round's own timing, FF)

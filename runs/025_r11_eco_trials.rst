@@ -40,6 +40,9 @@ macros), and these failing:
    routing,drc M3 corner-to-corner spacing (M3.S.6), two places beside the trunk tap net core_tap_3, at (350.4, 122.0) and
                (356.7, 77.1) um, which the router's own check does not flag
 
+The scan shift simulation (``make scan-check`` with ``SCAN_TOP_ODB`` on trial 6's final database) passed: 36 of 36 chains
+shift, 27,373 scan flops on them, 1,094 ``scan_clk`` cycles.
+
 The routed top of trial 6, from the final report of its flow variant (``runs/025_trial6_top.png``):
 
 .. image:: 025_trial6_top.png

@@ -148,7 +148,8 @@ Release 1.1 (the ECO for `rrC_ready` at 600 ps), as far as it has run:
   registers' mean (46.9 allowed) and two M3 corner-to-corner spacings beside the trunk tap net; lock, design, bench, coverage,
   mutants, gate simulation, equivalence, RTL, structure, crossings, LVS, power and IR drop passed. Trials 7 to 9 fix what that
   showed, and `make r11-final` now runs a second round on sign-off's extraction of the first. Trial 9's round reads setup
-  +1.4 ps at SS and hold +15.0 ps at FF on its own, before its route; its full build was running when this was written.
+  +1.4 ps at SS and hold +15.0 ps at FF on its own, before its route; its first round then routed to 0 detailed-route violations, and its second round had just begun when this
+  was written.
   Trials 10 and 11 (the ready trees held from hold repair; a 5 ps hold margin) gained nothing. What binds is the port data
   registers' clock: 67 ps before the port budget's reference at SS and 55 ps after it at FF, so the 600 ps ready path must fit
   between hold at FF and setup at SS (run 025). Still

@@ -127,7 +127,7 @@ Against trial 6 (+10.6 ps after the SS hold session, -120.7 ps at sign-off once 
 than before, so the second round on sign-off's extraction stays in the build. ``make r11-final`` with both rounds was started
 on trial 9 in the build's own folder. Its first round is routed: global route of 6,924 changed nets with 5 overflowed edges left
 to the detailed route, whose violations went 23,947 / 8,467 / 7,639 / 3,135 / 1,524 / 935 / 613 / 417 / 365 / 306 / 159 / 64 /
-37 / 21 / ... / 3 / 1 / 0 in 28 passes (14:13 to 15:25 here), and its final views and GDS were written (flow variant ``r11``,
+37 / 21 / ... / 3 / 1 / 0 in 28 passes (1 h 4 min of wall time), and its final views and GDS were written (flow variant ``r11``,
 stamped). Its second round (``r11b``) had just begun when this record was written; nothing of the routed first round has been
 signed off.
 

@@ -145,11 +145,14 @@ define r11_eco_round
 			PRE_FINAL_REPORT_TCL=$(CURDIR)/$(R11_SRC)/flow/rdp_top/final_names.tcl do-6_final.sdc do-6_report do-gds)
 endef
 
+# The second round's input: the first round's final database. Named here, since a recipe keeps a backslash-newline
+# inside a call's arguments, and the shell then read the path as a command.
+R11B_RESULTS = $(R11_WORK)/results/asap7/rdp_top/r11
+R11B_INPUT = $(R11B_RESULTS)/6_final.odb
 r11-eco: r11-edit
 	$(call r11_eco_round,r11,$(R11_STAMPS)/edit.sha256,$(R11_WORK)/edit/edit.odb,$(R11_RELEASED),\
 		&& cp $(R11_WORK)/edit/routed_nets.tcl $(R11_WORK)/r11/)
-	$(if $(filter r11b,$(R11_ECO_ROUNDS)),$(call r11_eco_round,r11b,$(R11_STAMPS)/r11_final.sha256,\
-		$(R11_WORK)/results/asap7/rdp_top/r11/6_final.odb,$(R11_WORK)/results/asap7/rdp_top/r11,))
+	$(if $(filter r11b,$(R11_ECO_ROUNDS)),$(call r11_eco_round,r11b,$(R11_STAMPS)/r11_final.sha256,$(R11B_INPUT),$(R11B_RESULTS),))
 
 r11-final: r11-eco
 

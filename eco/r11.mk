@@ -27,7 +27,8 @@ R11_SETTINGS = --setting 'DONT_USE_CELLS=$(TOP_DONT_USE)' --setting '$(TOOL_VERS
 
 # $(1) stage, $(2) input files, $(3) result, $(4) command
 define r11_stage
-	@$(STAMP) check $(R11_STAMPS)/$(1).sha256 --result $(3) --setting 'NUM_CORES=$(call top_cores,$(1))' $(R11_SETTINGS) $(2); \
+	@$(STAMP) check $(R11_STAMPS)/$(1).sha256 --result $(3) --setting 'NUM_CORES=$(call top_cores,$(1))' $(R11_SETTINGS) \
+		$(if $(R11_OPTIONS_$(1)),--setting '$(R11_OPTIONS_$(1))') $(2); \
 	status=$$?; \
 	if [ $$status = 0 ]; then \
 		echo "r11 $(1): up to date"; \
@@ -107,12 +108,22 @@ r11-check-patch-fails:
 # first round's repairs see the new and rewired nets only on placement estimates: on its routed result
 # sign-off read setup -120.7 ps at SS and 481 pins over the slew limit, so the second round is part of the build.
 R11_ECO_ROUNDS = r11 r11b
+# Each round's own settings (flow/rdp_top/eco.tcl, RELOADS and PORT HOLD BUFFERS). Each setup and hold
+# repair is followed by three passes of loading sign-off's extraction again and repairing again: a resized
+# cell's nets are estimated from placement inside a repair, and on trial 9's second round func_slow read
+# -8.9 ps at its end and -130.8 ps once loaded again (run 026). func_fast takes hold buffers off the
+# rrC_ready ports while each port's hold at FF stays at the round's hold margin or more. The first round
+# keeps the 15 ps hold margin, since most of its new nets are placement estimates; the second reads
+# sign-off's extraction of the first round's routed nets, and a session there reads what the next one does,
+# so its margin is 10 ps.
+R11_OPTIONS_r11_eco = TOP_ECO_RELOAD_PASSES=3 TOP_ECO_TRIM_HOLD_PORTS=rr*_ready TOP_ECO_TRIM_HOLD_MARGIN=15
+R11_OPTIONS_r11b_eco = TOP_ECO_RELOAD_PASSES=3 TOP_ECO_TRIM_HOLD_PORTS=rr*_ready TOP_ECO_TRIM_HOLD_MARGIN=10 TOP_ECO_HOLD_MARGIN=10
 R11_VARIANT = $(lastword $(R11_ECO_ROUNDS))
 # $(1) session, $(2) corners, $(3) round, $(4) its input database
 r11_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_SPLIT=1 TOP_ECO_ALLOW_CONGESTION=1 TOP_ECO_DIR=$(CURDIR)/$(R11_WORK)/$(3) TOP_ECO_INPUT=$(CURDIR)/$(4) \
 	TOP_ECO_REROUTE_PINS='$(wildcard $(CURDIR)/eco/flow/$(3)_reroute_pins.txt)' \
 	TOP_ECO_PARASITICS=$(CURDIR)/$(R11_WORK)/$(3)/signoff/parasitics \
-	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(R11_OPTIONS_$(3)_eco) \
 	$(if $(filter shift_%,$(1)),TOP_ECO_SHIFT_VIEWS=1) \
 	$(R11_ORFS) NUM_CORES=$(TOP_CORES_r11_eco) CORNERS='$(2)' \
 	$(if $(filter shift_%,$(1)),$(top_shift_libs)) \

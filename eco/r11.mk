@@ -117,7 +117,11 @@ R11_ECO_ROUNDS = r11 r11b
 # sign-off's extraction of the first round's routed nets, and a session there reads what the next one does,
 # so its margin is 10 ps.
 R11_OPTIONS_r11_eco = TOP_ECO_RELOAD_PASSES=3 TOP_ECO_TRIM_HOLD_PORTS=rr*_ready TOP_ECO_TRIM_HOLD_MARGIN=15
-R11_OPTIONS_r11b_eco = TOP_ECO_RELOAD_PASSES=3 TOP_ECO_TRIM_HOLD_PORTS=rr*_ready TOP_ECO_TRIM_HOLD_MARGIN=10 TOP_ECO_HOLD_MARGIN=10
+# The second round also builds each rrC_ready port's fanout again from its placed loads (READY TREES in
+# flow/rdp_top/eco.tcl): on trial 9's second round that took func_slow from -33.7 to +20.3 ps at SS, reloaded
+# (run 026). The first round keeps the edit's trees.
+R11_OPTIONS_r11b_eco = TOP_ECO_RELOAD_PASSES=3 TOP_ECO_TRIM_HOLD_PORTS=rr*_ready TOP_ECO_TRIM_HOLD_MARGIN=10 TOP_ECO_HOLD_MARGIN=10 \
+	TOP_ECO_REBUILD_TREES=rr*_ready
 R11_VARIANT = $(lastword $(R11_ECO_ROUNDS))
 # $(1) session, $(2) corners, $(3) round, $(4) its input database
 r11_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_SPLIT=1 TOP_ECO_ALLOW_CONGESTION=1 TOP_ECO_DIR=$(CURDIR)/$(R11_WORK)/$(3) TOP_ECO_INPUT=$(CURDIR)/$(4) \

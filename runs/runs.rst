@@ -238,3 +238,12 @@ Runs
      - 0 (trial 6)
      - 0 (trial 6, router's own check); 2 (M3.S.6, sign-off)
      - 53,407.6 (die, unchanged)
+   * - 026
+     - ``rdp_top``
+     - release 1.1 ECO: trial 9's second round (``r11b``) run for the first time, its sessions' misjudgment found (a repair judges resized cells' nets on placement estimates; -8.9 ps at its end, -130.8 ps reloaded); trial 12 (reloads, port hold trim) and trial 13 (second round builds the ``rrC_ready`` fanouts again) judged on trial 9's first round in a separate folder; trial 12's first round in its detailed route; record in ``026_r11_eco_reloads.rst``
+     - -138.5 (trial 9 first round routed, sign-off's extraction, SS, round's own timing); +18.2 (trial 13 second round, round's own timing, SS, before route); -0.4 (same, own OpenSTA script, after the last hold session)
+     - not read
+     - +5.9 (trial 13 second round, round's own timing, FF); +10.9 (own OpenSTA script)
+     - not read (trial 12 first round)
+     - 225 after trial 12's first round's sixteenth detailed-route pass
+     - 53,407.6 (die, unchanged)

@@ -13,7 +13,7 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 `make signoff-r10`). Release 1.1 moves the input delay of `rrC_ready` to 600 ps. Release 1.0's top misses that by 72.0 ps at SS
 (run 023), so the return port becomes a registered-ready stage with one skid entry, carried to the routed top as an ECO
 (`eco/`, see Using it). The ECO's edit, its check against the patched synthesis, its repair sessions and its route run; its
-first routed top failed sign-off on timing, slew and two spacing errors (run 025), and its timing closure is the open item below. *Kangra-RDP release notes* describes release 1.0: its commit, the verdict of each
+first routed top failed sign-off on timing, slew and two spacing errors (run 025); run 026 found how the repair rounds misjudged their own work and changed them for it; timing closure is the open item below. *Kangra-RDP release notes* describes release 1.0: its commit, the verdict of each
 level and mode, the views delivered and the known limits.
 
 The figures below are release 1.0's, from run 021, and run 022 repeated every one of them: `make signoff-r10`'s sequence from a
@@ -147,12 +147,16 @@ Release 1.1 (the ECO for `rrC_ready` at 600 ps), as far as it has run:
   -57.1 ps at FF, 481 pins over the slew limit, a register clock slew of 240.6 ps at TT, a port register 51.7 ps from the port
   registers' mean (46.9 allowed) and two M3 corner-to-corner spacings beside the trunk tap net; lock, design, bench, coverage,
   mutants, gate simulation, equivalence, RTL, structure, crossings, LVS, power and IR drop passed. Trials 7 to 9 fix what that
-  showed, and `make r11-final` now runs a second round on sign-off's extraction of the first. Trial 9's round reads setup
-  +1.4 ps at SS and hold +15.0 ps at FF on its own, before its route; its first round then routed to 0 detailed-route violations, and its second round had just begun when this
-  was written.
-  Trials 10 and 11 (the ready trees held from hold repair; a 5 ps hold margin) gained nothing. What binds is the port data
-  registers' clock: 67 ps before the port budget's reference at SS and 55 ps after it at FF, so the 600 ps ready path must fit
-  between hold at FF and setup at SS (run 025). Still
+  showed, and `make r11-final` runs a second round on sign-off's extraction of the first (its call in `eco/r11.mk` had never
+  started it until commit a24c0ae; run 026). Trial 9's routed first round read -138.5 ps at SS on sign-off's extraction.
+  Run 026 found why the rounds misjudge themselves: a repair that resizes a cell judges that cell's nets on placement estimates,
+  and the same database read 121.9 ps worse once its parasitics were loaded again (trial 9's second round). The round now
+  reloads sign-off's extraction after each repair and repairs again (three passes), takes surplus hold buffers off the
+  `rrC_ready` ports (trial 12), and in its second round builds each port's fanout again from its placed loads (trial 13). On
+  trial 9's first round, the second round's sessions then read +18.2 ps at SS after the setup session and, in an own OpenSTA
+  script, -0.4 ps at SS (one endpoint) and +10.9 ps of hold at FF after the last hold session, before any route (separate
+  work folder, run 026). Trial 12's first round was in its detailed route when this was written; trial 13's second round on it
+  had not run. Still
   to come on a routed, passing top: the frozen table (`make r11-frozen`), sign-off with and without `--release`, the own checks,
   the views and integration tables of release 1.1, its README tables and release notes, and a clean-checkout `make signoff` of
   the release 1.1 commit.

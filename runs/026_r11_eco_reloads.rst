@@ -167,6 +167,21 @@ trim margin 15 ps):
    ECO hold_fast: reloaded at the end, fast: setup 114.6 ps, hold 7.1 ps
 
 Against trial 9's first round (+1.4 ps at SS after its SS hold session), +9.0 ps. Its detailed route: 26,565 violations after the
-first pass, then 9,867 / 8,744 / ... / 1,097 / 950 / 461 / 388 / 271 / 249 / 236 / 225 after the sixteenth, about eight minutes a
-pass at the end, with a load average near one on the machine (the remaining workers each hold a few violations, mostly
-end-of-line keep-out and shorts on M2 to M4).
+first pass, then 9,867 / 8,744 / 4,939 / 3,227 / 2,301 / 1,672 / 1,449 / 1,097 / 950 / 615 / 461 / 388 / 271 / 249 / 236 / 225,
+then 2,242 in the eighteenth pass (a wider rip-up) and 681 / 379 / 361 / 221 / 197 after the twenty-third, at 21:33 after a
+start at 18:22; about eight minutes a pass near the end, with a load average near one on the machine (the remaining workers each
+hold a few violations, mostly end-of-line keep-out and shorts on M2 to M4). The record ends there: the route was still running,
+and trial 13's second round had not started on it. A routed trial 12 first round, its sign-off and trial 13's second round
+with its route and sign-off are the next steps.
+
+Open after this run
+-------------------
+
+- No routed top of trials 12 or 13 exists yet, and none has been signed off; every figure of trials 12 and 13 above is a
+  session's own timing or the own OpenSTA script before any route.
+- The last hold session at FF (``hold_fast``) puts hold buffers on the ready ports again and no SS session follows it: on
+  trial 9's first round, trial 13's second round ended at -0.4 ps at SS in the own script for that reason. A further scripted
+  repair on the routed result is the likely next stage.
+- The sessions' port hold slacks read about 9 ps below the own script's, and where the two differ has not been read.
+- The first round's detailed route takes over three hours on trial 12 (about one hour on trial 9).
+- The two M3 corner-spacing errors beside the trunk tap net (trial 6) have not been looked at again.

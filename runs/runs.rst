@@ -245,5 +245,5 @@ Runs
      - not read
      - +5.9 (trial 13 second round, round's own timing, FF); +10.9 (own OpenSTA script)
      - not read (trial 12 first round)
-     - 225 after trial 12's first round's sixteenth detailed-route pass
+     - 197 after trial 12's first round's twenty-third detailed-route pass (still routing)
      - 53,407.6 (die, unchanged)

@@ -155,7 +155,7 @@ Release 1.1 (the ECO for `rrC_ready` at 600 ps), as far as it has run:
   `rrC_ready` ports (trial 12), and in its second round builds each port's fanout again from its placed loads (trial 13). On
   trial 9's first round, the second round's sessions then read +18.2 ps at SS after the setup session and, in an own OpenSTA
   script, -0.4 ps at SS (one endpoint) and +10.9 ps of hold at FF after the last hold session, before any route (separate
-  work folder, run 026). Trial 12's first round was in its detailed route when this was written; trial 13's second round on it
+  work folder, run 026). Trial 12's first round was in its detailed route (197 violations after 23 passes) when this was written; trial 13's second round on it
   had not run. Still
   to come on a routed, passing top: the frozen table (`make r11-frozen`), sign-off with and without `--release`, the own checks,
   the views and integration tables of release 1.1, its README tables and release notes, and a clean-checkout `make signoff` of

@@ -18,11 +18,7 @@ help:
 	@echo "lane-times                            run time of every lane flow step"
 	@echo "views views-check views-check-fails   hand-off views under build/views, their read-back check and its expected failures"
 	@echo "integration integration-fails         generated tables of the integration notes, and their expected failures"
-	@echo "signoff                               release 1.1: both levels to GDS, the ECO, the sign-off command and the own checks (hours)"
-	@echo "r11-src r11-synth r11-edit r11-eco     release 1.1: patched copy, its synthesis, the functional edit and the ECO round"
-	@echo "r11-final r11-signoff r11-before      release 1.1: final views, its sign-off, and release 1.0 timed on the new constraints"
-	@echo "r11-function r11-model                release 1.1: bench, mutants and coverage, and the Murphi models, on the patched copy"
-	@echo "r11-flat-timing r11-clocks r11-scan-check r11-xcheck   the own checks on the ECO'd top"
+	@echo "signoff                               both levels to GDS, the sign-off command and the own checks (hours)"
 
 # LANE PARTITION
 include flow/rdp_lane/sources.mk
@@ -185,11 +181,11 @@ include flow/views.mk
 include flow/integration.mk
 
 # FULL SIGN-OFF
-# Release 1.1 from a clean checkout: the partition and release 1.0's top to GDS, the ECO of release 1.1 on
-# that top, then the sign-off command at both levels and the project's own checks on the ECO'd top. It takes
-# hours. The partition's sign-off and Gray report run beside the top's back end, and the top's checks beside
-# its sign-off run. Each step logs to build/signoff_steps/STEP.log and adds its wall time and exit status to
-# times.txt there. Every check runs even when another fails, and the target fails at the end if any did.
+# From a clean checkout: the partition and the top to GDS, then the sign-off command at both levels and the
+# project's own checks on the routed top. It takes hours. The partition's sign-off and Gray report run beside
+# the top's back end, and the top's checks beside its sign-off run. Each step logs to
+# build/signoff_steps/STEP.log and adds its wall time and exit status to times.txt there. Every check runs
+# even when another fails, and the target fails at the end if any did.
 SIGNOFF_STEPS_LOG = build/signoff_steps
 # $(1) step, $(2) settings of the step
 signoff_step = start=$$(date +%s); \
@@ -202,24 +198,6 @@ signoff:
 	rm -rf $(SIGNOFF_STEPS_LOG) && mkdir -p $(SIGNOFF_STEPS_LOG)
 	@$(call signoff_step,lane-views,)
 	@$(call signoff_step,views-lane,)
-	@{ $(call signoff_step,top-eco,) && $(call signoff_step,r11-final,); } & \
-	{ $(call signoff_step,lane-signoff,SIGNOFF_THREADS=4) ; $(call signoff_step,lane-gray,); } & \
-	wait
-	@grep -q '^r11-final .*exit 0$$' $(SIGNOFF_STEPS_LOG)/times.txt
-	@{ $(call signoff_step,r11-signoff,); } & \
-	{ $(call signoff_step,r11-clocks,) ; $(call signoff_step,r11-scan-check,); } & \
-	{ $(call signoff_step,r11-flat-timing,) ; $(call signoff_step,r11-xcheck,); } & \
-	wait
-	@cat $(SIGNOFF_STEPS_LOG)/times.txt
-	@if grep -v 'exit 0$$' $(SIGNOFF_STEPS_LOG)/times.txt; then echo "make signoff: the steps above failed"; exit 1; fi
-	@echo "make signoff: every step passed"
-
-# Release 1.0's own sign-off and checks, on its routed top, as they were run for that release.
-.PHONY: signoff-r10
-signoff-r10:
-	rm -rf $(SIGNOFF_STEPS_LOG) && mkdir -p $(SIGNOFF_STEPS_LOG)
-	@$(call signoff_step,lane-views,)
-	@$(call signoff_step,views-lane,)
 	@{ $(call signoff_step,top-eco,); } & \
 	{ $(call signoff_step,lane-signoff,SIGNOFF_THREADS=4) ; $(call signoff_step,lane-gray,); } & \
 	wait
@@ -229,10 +207,9 @@ signoff-r10:
 	{ $(call signoff_step,flat-timing,) ; $(call signoff_step,xcheck,); } & \
 	wait
 	@cat $(SIGNOFF_STEPS_LOG)/times.txt
-	@if grep -v 'exit 0$$' $(SIGNOFF_STEPS_LOG)/times.txt; then echo "make signoff-r10: the steps above failed"; exit 1; fi
-	@echo "make signoff-r10: every step passed"
+	@if grep -v 'exit 0$$' $(SIGNOFF_STEPS_LOG)/times.txt; then echo "make signoff: the steps above failed"; exit 1; fi
+	@echo "make signoff: every step passed"
 
 include flow/flat.mk
 include tests/scan.mk
 include tests/ci.mk
-include eco/r11.mk

@@ -40,11 +40,16 @@ foreach lane {0 1 2 3 4 5 6 7} {
 }
 
 # READ ISSUE AND READ RETURN
-set host_inputs [get_ports {ri*_valid ri*_tag* ri*_fsp* rr*_ready}]
+# The read-return ready arrives 600 ps after the mean core_clk arrival, and the other host inputs 470 ps
+# (Kangra-RDP interface, Read-return port).
+set host_inputs [get_ports {ri*_valid ri*_tag* ri*_fsp*}]
+set return_ready [get_ports {rr*_ready}]
 set host_outputs [get_ports {ri*_ready rr*_valid rr*_data* rr*_tag* rr*_beat* rr*_err}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 470 $host_inputs
 set_input_delay {*}$core_outside -min 0 $host_inputs
+set_input_delay {*}$core_outside -max 600 $return_ready
+set_input_delay {*}$core_outside -min 0 $return_ready
 set_output_delay {*}$core_outside -max 515 $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 

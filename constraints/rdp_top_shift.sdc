@@ -63,9 +63,12 @@ set_output_delay {*}$lane_outside -min 0 $lane_scan_outputs
 set phy_inputs [get_ports {phy*_dq* phy*_dmi* phy*_valid}]
 set_input_delay {*}$lane_outside -max 375 $phy_inputs
 set_input_delay {*}$lane_outside -min 0 $phy_inputs
-set host_inputs [get_ports {ri*_valid ri*_tag* ri*_fsp* rr*_ready}]
+set host_inputs [get_ports {ri*_valid ri*_tag* ri*_fsp*}]
 set_input_delay {*}$scan_outside -max 470 $host_inputs
 set_input_delay {*}$scan_outside -min 0 $host_inputs
+set return_ready [get_ports {rr*_ready}]
+set_input_delay {*}$scan_outside -max 600 $return_ready
+set_input_delay {*}$scan_outside -min 0 $return_ready
 set host_outputs [get_ports {ri*_ready rr*_valid rr*_data* rr*_tag* rr*_beat* rr*_err}]
 set_output_delay {*}$scan_outside -max 515 $host_outputs
 set_output_delay {*}$scan_outside -min 0 $host_outputs

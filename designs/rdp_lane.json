@@ -52,6 +52,7 @@
       "rtl/rdp_sram_64x256.sv",
       "rtl/sim/fakeram7_64x256.sv",
       "rtl/rdp_read_buffer.sv",
+      "rtl/rdp_late_select.sv",
       "rtl/rdp_return_port.sv",
       "rtl/rdp_channel.sv",
       "rtl/rdp_event_counter.sv",

@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone (findings R1 to R10), and again later in
-the same way (cases S1 to S4). Each finding below was worked through the plan step by step, and the plan was
-changed where it failed. The last column names the test or run that covers the finding. Where that test or run does not exist yet or
-does not pass, the entry says so.
+the same way (cases S1 to S4). The release 1.1 change, which gives ``rrC_ready`` 600 ps of input delay, was reviewed in the same
+way against the released design (cases L1 to L4), and all four concern how the ECO is built and checked. Two more faults (L5
+and L6) showed in the first ECO trials on the routed top: the planned port data gate cannot meet 600 ps, and the release's repair
+round misjudges the port with both corners loaded. Each finding below was worked through the plan step by step, and the plan was changed where it failed. The last column
+names the test or run that covers the finding. Where that test or run does not exist yet or does not pass, the entry says so.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +116,78 @@ does not pass, the entry says so.
      - high
      - The copy is taken only when the channel has nothing scheduled or buffered and both elastic buffers are empty.
      - bench ``order`` (early enable with changed offsets)
+   * - L1
+     - Every ``core_clk`` flop of the top is on a scan chain, the return-port flops (about 145 a channel) included. A return port
+       synthesized afresh and placed as plain flops would cut each channel's chain at its return port, the 564 new flops would be on
+       no chain, and ``make scan-check`` would fail.
+     - high
+     - The ECO keeps the return port's released flops, which keep their names, so no chain is cut. The new flops are swapped to scan
+       flops by the release's swap script and stitched into the chain of the nearest released flop, each chain under 1,000 flops.
+       The scan nets that change are among the frozen table's listed cells, and shift hold is repaired on the result.
+     - ``make r11-scan-check`` on the top after the ECO and sign-off's shift timing (not run yet); the stitch itself in run 024
+   * - L2
+     - Hung on the existing clock leaves (about 16 registers per BUFx12, the worst at 53.05 ps of the 60 ps slew limit at TT), the
+       roughly 141 new registers of a channel triple the leaves' load. A BUFx24, or one more BUFx16f, still leaves them above 60 ps,
+       and every added stage uses up the 13 ps left under the skew limit and the 22 ps left under the port skew limit.
+     - medium
+     - The new registers get leaves of their own: the skid gate beside the port data gate on its branch with one BUFx12 for each 16
+       skid data registers, and one BUFx12 for the 13 ungated registers beside the leaf of the channel's port valid register, trimmed
+       by the release's delay buffers to the port registers' mean arrival. Slew, port skew and skew are checked before routing.
+     - sign-off's clock checks and ``make r11-clocks`` on the top after the ECO (not run yet); the trim on the placement estimate
+       in run 024
+   * - L3
+     - With no constraints in the patch, the ECO round, flat timing and the views time ``rrC_ready`` at 470 ps. Hold repair on that
+       port, which has the tightest hold of the top (+1.2 ps in shift at the fast corner, run 021), can then add delay against
+       130 ps of setup slack that is not there at 600 ps. Sign-off's locked bar of 470 ps would also pass constraints left at 470 ps.
+     - medium
+     - Both modes' constraints of the top are patched to 600 ps and read by the ECO round, flat timing, the views and sign-off. The
+       ECO's sign-off configuration adds its own entry for ``rr*_ready``, ``input_ns = [0.0, 0.600]``, in both modes.
+     - sign-off with that entry on release 1.0's top (run 023); sign-off and flat timing of the ECO'd top (not run yet)
+   * - L4
+     - In the cycle of the beat-3 handshake, the Murphi channel model frees the slot, updates ``riC_ready`` and releases the next
+       half. ``make model`` would therefore keep passing on a channel that is no longer the one built.
+     - low
+     - The channel model gains the skid entry and the one-cycle lag of the slot at its present size, and must still finish within
+       five minutes. Every counterexample becomes a test.
+     - ``make r11-model``: 113,166 states in 13 s, no counterexample
+   * - L5
+     - The plan keeps the port data register behind a clock gate enabled by its load, which reads ``rrC_ready``. A gate's enable is
+       checked at the gate's own clock pin, which sits about 210 ps ahead of the registers' mean arrival on the large-gate branch, and
+       its setup at SS is about 76 ps. From 600 ps of input delay the first ECO trial missed that check by 129 ps, and the skid gate,
+       enabled by ``send & ~port_free``, had the same path.
+     - high
+     - No clock gate's enable reads ``rrC_ready``. The port data gate opens whenever a transfer could load and the register holds
+       through a select, and the skid data gate opens on every sent transfer. Each port register bit selects with ``rrC_ready``
+       last, in one library ``AO22`` gate (``rdp_late_select``), between the value it takes when its transfer is taken and the
+       value it takes when ``rrC_ready`` is low.
+     - the ECO round's own timing in run 024; sign-off of the ECO'd top (not run yet)
+   * - L6
+     - The release's post-route round repairs the functional mode with SS and FF loaded together. The SDC's reference register for
+       the port budgets is then the one nearest the mean arrival at both corners, which sat 111 ps after the mean at SS, so the round
+       judged the 600 ps port 111 ps too harshly at SS and added a hold buffer on ``rr2_ready`` at FF.
+     - medium
+     - The release 1.1 round repairs each corner alone (``func_slow``, ``func_fast``, and setup at SS), as sign-off times them.
+     - the ECO round's logs in run 024; sign-off's port budgets on the ECO'd top (not run yet)
+   * - L7
+     - The ECO's sweep of gates left without loads also takes the clock tree's dummy loads (``clkload*``, 307 cells), which have
+       no load by design. Their leaf nets then count as changed and are routed again: trial 6 of run 025 came out with a register
+       clock at 240.6 ps of slew at TT (60 ps allowed) and hold misses at FF in the same register group.
+     - medium
+     - The sweep keeps every cell with an input on a clock net, so 242 gates go and the released tree stays as it was.
+     - the edit's log and the frozen table of trial 6 in run 025; sign-off's clock checks on the routed top (not run yet)
+   * - L8
+     - Each new flop takes the scan enable net of its nearest released flop, up to 141 more loads on a net. Both modes hold
+       ``scan_en`` constant, so the round's slew repair never sees those nets: sign-off read 612.9 ps of slew at SS on them in
+       trial 6 of run 025 (320 ps allowed).
+     - high
+     - The edit gives every scan enable net with more new loads than a tree group a tree of its own (34 nets, 196 buffers).
+     - sign-off's slew check on the routed top (not run yet)
+   * - L9
+     - The inverse of ``rrC_ready`` for the late selects' B1 pins came from one inverter on the ready tree with a tree of its own,
+       two trees in series; the registers of the ungated leaf, which share the ready, sat 52 ps after the port registers' mean at
+       SS, and the round's hold repair left four buffers behind the port that every port data register waits for. In trial 8 of
+       run 025 the port to a port data register took 305 ps of the 310 ps that 600 ps of input delay leaves.
+     - high
+     - Each ready tree group drives an inverter of its own (64 a top); the ungated leaf hangs on the port data gate's clock net,
+       trimmed to the mean of all the channel's port registers.
+     - the round's own timing of trial 9 in run 025 (setup +1.4 ps at SS, hold +15.0 ps at FF); sign-off (not run yet)

@@ -262,7 +262,7 @@ analysis, and give every port its budget:
      - 375 ps in, against ``lane_rclkN`` at the port, minimum 0
      - the same against ``scan_lane_clk``
    * - ``riC_*``, ``rrC_*``
-     - 470 ps in, 515 ps out, against ``core_clk``'s mean arrival
+     - 470 ps in (``rrC_ready`` 600 ps from release 1.1), 515 ps out, against ``core_clk``'s mean arrival
      - the same against ``scan_clk``
    * - ``axi_*``
      - 845 ps in and out, against ``cfg_clk``'s mean arrival

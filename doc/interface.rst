@@ -235,8 +235,24 @@ Read-return port
      - in
      - the transfer is taken at an edge where valid and ready are both 1
 
-Outputs and ``rrC_ready`` are timed against ``core_clk`` (515 ps and 470 ps). Once ``rrC_valid`` is 1, it and every other output
-stay unchanged until the transfer is taken.
+Outputs and ``rrC_ready`` are timed against ``core_clk`` (515 ps output budget, and ``rrC_ready`` arrives up to 600 ps after the
+clock's mean arrival at the block's registers). Every output comes from a register. Once ``rrC_valid`` is 1, it and every other output stay
+unchanged until the transfer is taken.
+
+The port is a registered-ready output stage: a port register, whose contents are the outputs, and one skid entry of the same
+width. The channel sends a transfer in any cycle in which it has one and the skid entry is empty; the port register takes it if it
+is empty or its transfer is taken at that edge, and the skid entry takes it otherwise. A full skid entry moves into the port
+register at the edge where the port register's transfer is taken, so ``rrC_ready`` may fall or rise at any edge, including the
+first after ``rrC_valid`` rises and between the two transfers of a half, without a transfer being lost, repeated or reordered.
+``rrC_ready`` reaches only the load enables of the port register and the skid entry, the skid's valid bit and a handshake
+register; nothing on the channel side depends on it in the same cycle. With ``rrC_ready`` held at 1 the skid entry stays empty.
+
+A read's slot in the read data buffer is freed one cycle after the handshake of its last transfer (beat 3), since that handshake
+is registered before it is counted. ``riC_ready`` can therefore rise one cycle later than the earliest cycle at which the buffer
+would have room.
+
+A core reset empties the port register and the skid entry: a transfer held there is dropped with its read, as for every read in
+flight (see Resets).
 
 Each half leaves as two transfers, beat 0 then 1 or beat 2 then 3, with no other transfer between them. Halves leave in the order of
 their due cycles, so halves of two reads can interleave. A transfer carries DRAM beats 0 to 7 of the half (beat 0 or 2) or 8 to 15

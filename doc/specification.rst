@@ -180,14 +180,63 @@ Read data buffer and return port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two ``fakeram7_64x256`` macros, behind ``rdp_sram_64x256``, hold the even and the odd halves of 64 reads at the read's slot address.
-Slots are allocated in acceptance order and freed when the last transfer of the read is taken. A half is written at the edge after the
-partition's output register shows it, with the data taken straight from the partition's outputs. Halves are released in pop order,
-which is due order. A half is read from its macro at least one cycle after it was written, and a write wins over a read on the same
-macro. At full rate each macro sees one write and one read every four cycles, so reads fit in the free cycles.
+Slots are allocated in acceptance order. A half is written at the edge after the partition's output register shows it, with the data
+taken straight from the partition's outputs. Halves are released in pop order, which is due order. A half is read from its macro at
+least one cycle after it was written, and a write wins over a read on the same macro. At full rate each macro sees one write and one
+read every four cycles, so reads fit in the free cycles.
 
-The macro's output holds the half until its second transfer is taken, and the bank select drives a 128-bit output register, so no
-256-bit register is needed. From the pop to ``rrC_valid`` takes 6 cycles. ``rrC_err`` is also set on a half when either lane's
-``out_valid`` was low in its write cycle, which never happens in correct operation.
+The bank select picks a 128-bit transfer from the macro's output, so no 256-bit register is needed. The return port is a
+registered-ready output stage of two registers of the same width:
+
+- The port register (``rr_valid``, ``rr_data``, ``rr_tag``, ``rr_beat``, ``rr_err``) drives the outputs, so every output comes from
+  a register.
+- The skid entry holds one more transfer. With its data, tag, beat, error bit and valid bit it is 140 flops a channel.
+- The channel sends a transfer in every cycle in which it holds a half and the skid entry is empty. The send depends on registered
+  state alone, so ``half_done``, the dispatch of the next half and the SRAM enables no longer see ``rrC_ready``.
+- The port register is free when it is empty or its transfer is taken at this edge. A free port register loads the skid entry if
+  that is full, and otherwise the transfer sent in this cycle. A transfer sent while the port register is held goes into the skid
+  entry.
+- ``rrC_ready`` reaches only the load selects of the port register, the skid's valid bit and the handshake register
+  (``read_returned``).
+
+The port data register and the skid data register each sit behind a clock gate. Neither gate's enable sees ``rrC_ready``: a gate's
+enable is checked at the gate's own clock pin, which is about 210 ps ahead of the registers' mean arrival on the large-gate branch,
+and from 600 ps of input delay no enable path fits (-129 ps at SS on the first ECO trial). The port data gate therefore opens
+whenever a transfer could load (skid entry full or a half held), and the skid data gate on every sent transfer, since the skid's
+contents count only while its valid bit is set, and nothing is sent then. Every port register bit selects with ``rrC_ready`` last,
+between the value it takes when its transfer is taken (the skid entry if full, else the sent transfer) and the value it takes when
+``rrC_ready`` is low (its own value while it holds a transfer, else the same offer). That select is one library ``AO22`` gate a bit
+(``rdp_late_select``), fed by ``rrC_ready`` and its inverse, so that ``rrC_ready`` passes its input buffers, a buffer tree and one
+gate. Left to itself, synthesis merged ``rrC_ready`` with ``rr_valid`` and the send into four gates ahead of each register, which
+missed the budget by 40 to 95 ps at SS in the ECO trials. The skid valid bit and the handshake register take ``rrC_ready`` through
+the same gate. The macro's output holds a half until its second transfer is
+in the port register or the skid entry.
+
+The handshake of a read's last transfer (beat 3) is registered before the buffer counts it in ``reads_done``, so a slot is freed one
+cycle after that handshake, and ``riC_ready`` may rise one cycle later than in release 1.0. This only makes ``riC_ready`` more
+conservative.
+
+With ``rrC_ready`` held at 1 the skid entry stays empty, and every transfer takes the same path into the port register as in
+release 1.0. Throughput and the pin-to-port latency (at most 14 cycles, Throughput and latency) therefore do not change. From the
+pop to ``rrC_valid`` takes 6 cycles. ``rrC_err`` is also set on a half when either lane's ``out_valid`` was low in its write
+cycle, which never happens in correct operation.
+
+Read-return ready budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 on, ``rrC_ready`` arrives 600 ps after the mean ``core_clk`` arrival at the top's registers (it was 470 ps). The
+functional constraints carry it, and so do the shift constraints, which copy the functional port budgets. Every other port budget is
+unchanged.
+
+Release 1.0 could not meet 600 ps. Its port advanced on ``advance = ~rr_valid | rr_ready``, which made ``half_done``. That allowed
+the next dispatch in the read buffer, which drove the SRAM chip enables, the address select and the release counters. The
+handshake of beat 3 (``read_returned``) also counted ``reads_done`` in the same cycle. In run 021 the port had +58.0 ps at SS
+against 470 ps, which is about -72 ps at 600 ps, and the worst setup path at TT already ran from ``rr2_ready`` to the odd SRAM's
+chip enable.
+
+In release 1.1 the path from ``rrC_ready`` ends at the load selects of the port register, the skid's valid bit and the handshake
+register, which are placed beside their channel's read-return pins. The 938 ps period less 600 ps of input delay
+and 28 ps of setup uncertainty leaves about 310 ps for it. The minimum input delay stays 0 ps in both modes.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -241,6 +290,11 @@ partition and 35,000 for the top's own logic, so the whole block is about 78,000
 and repaired by both post-route ECO rounds (run 014), with clock trees, repair buffers and taps, the top holds 42,174 standard
 cells and each partition 6,597, 94,950 in all. The sign-off limits
 keep their planned figures (38,000 and 34,000), which only bound the synthesized netlist from above.
+
+Release 1.1 adds 564 flops to the top, 141 a channel (the 140 of the skid entry and the handshake register), one clock gate a
+channel for the skid data, and for each port register bit the offer, the held value and one ``AO22`` gate that selects between
+them by ``rrC_ready``. The patched top synthesizes to 39,324 cells with 8,329 flops and 396 clock gates, against 35,188, 7,765
+and 392 for release 1.0, inside the 51,000 that sign-off allows on the top's locked limit of 34,000 (1.5 times).
 
 Arrival offset range
 ~~~~~~~~~~~~~~~~~~~~
@@ -303,3 +357,36 @@ top through its clock trees and global route, and coverage reached 100% of lines
 -28.0 ps at SS) started at the one register after the core reset synchronizer, which then fed every core register of the die, and
 that stage now has five copies (Clocks and resets). The partition's RTL did not change, so the partition was not rebuilt. A later
 change to ``rtl/`` must give its reason in the commit message: a report line, a review finding or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the return port for the later ``rrC_ready`` (Read data buffer and return port, Read-return ready budget) and is
+built as an ECO on the routed top of release 1.0. The RTL and scripts of release 1.0 stay as they are, so ``make`` still builds its
+databases. The changed RTL, both modes' constraints of the top, the documents, the channel model and the tests are a patch in
+``eco/`` that make applies to a copy, and every later step reads the patched constraints.
+
+- The partitions, the SRAMs, the ``core_clk`` trunk and the outline do not move, and the partition is not rebuilt.
+- The patched top is synthesized from the copy, and every register, gate, macro input or port whose cone reaches the return
+  ports' registers or ``rrC_ready`` is compared with release 1.0's synthesis. The read buffer's dispatch, release counters, half
+  registers and SRAM enables keep their routed cells: they read the port only through ``advance = ~rr_valid | rr_ready``, which
+  becomes ``~skid_valid``, so each of their gate inputs on ``rrC_ready`` moves to the skid flop's inverted output and each on
+  ``rr_valid``'s inverted output to a tie low. Every other changed cone (the port registers, the skid entry, the handshake register
+  and ``reads_done``) takes the cells of the patched synthesis that the routed top lacks, placed beside the cells they connect to,
+  and a routed net that computes the same (by structure, or by equal values in a random simulation) is reused. Registers keep
+  their names, so the return port's flops stay where they are and only their inputs change. Gates left without loads are removed,
+  and the edited netlist is compared with the patched synthesis at every register, clock gate, macro input and output by random
+  simulation before anything else runs.
+- New nets with many loads, above all the port's free signal that selects every port register bit, get buffer trees of their
+  own.
+- The new flops are swapped to scan flops by the release's swap script and stitched into the nearest chain of the top. Every chain
+  stays under 1,000 flops.
+- The new registers get clock leaves of their own, built like the release tree's leaves: the skid gate beside the port data gate on
+  its branch, one ``BUFx12`` for each 16 skid data registers, and one ``BUFx12`` on the ungated branch for the skid's control
+  registers and the handshake register. The existing leaves take no more load, because the worst of them is at 53.05 ps of the
+  60 ps clock slew limit at TT.
+- The changed nets are routed again with the trunk held, and the release's post-route ECO round repairs what is left in both modes,
+  on the patched constraints.
+
+Release 1.1 is signed off with its own configuration: the locked limits, a frozen table against the routed top of release 1.0, the
+patched constraints, and an entry of its own that times ``rr*_ready`` at 600 ps in both modes.

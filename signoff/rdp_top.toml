@@ -94,6 +94,12 @@ name = "phy*"
 modes = ["shift"]
 input_ns = [0.0, 0.375]
 
+# The read-return ready arrives 600 ps after the mean core_clk arrival, in both modes (*Kangra-RDP interface*,
+# Read-return port).
+[[timing.port]]
+name = "rr*_ready"
+input_ns = [0.0, 0.600]
+
 [[timing.port]]
 name = ["ri*", "rr*"]
 modes = ["shift"]
@@ -174,3 +180,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after floorplan and stitched into chains 24 to 35 after global placement"
+
+# READY BENCH
+# Runs that drop the read-return ready at random, at every position of a half, for long stretches at full
+# rate and in the first cycle after valid rises, reset the core with the skid entry full, and hold the host
+# with a full read buffer at every slot alignment.
+[[extra_bench]]
+top = "rdp_ready_tb"
+files = ["tb/rdp_axi_master.sv", "tb/rdp_lane_driver.sv", "tests/ready/rdp_ready_tb.sv"]
+plusargs = ["+test=random_ready +seed=1", "+test=random_ready +seed=2", "+test=half_positions", "+test=long_stall",
+  "+test=first_cycle_drop", "+test=reset_skid_full", "+test=full_wrap"]

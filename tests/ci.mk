@@ -2,8 +2,8 @@
 # The whole of it is `make ci`; each step stops the run when it fails.
 CI_OUT = build/ci
 
-.PHONY: ci ci-model ci-function ci-function-r11 ci-lane ci-top model
-ci: ci-model ci-function ci-function-r11 ci-lane ci-top
+.PHONY: ci ci-model ci-function ci-lane ci-top model
+ci: ci-model ci-function ci-lane ci-top
 
 ci-model:
 	$(PYTHON) -m unittest tests/test_model.py
@@ -11,10 +11,6 @@ ci-model:
 ci-function:
 	signoff run signoff/rdp_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 	signoff run signoff/rdp_lane.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane_function
-
-# The same on release 1.1's patched copy (eco/r11.mk), with its ready bench.
-ci-function-r11:
-	$(MAKE) --no-print-directory r11-function
 
 ci-lane:
 	$(MAKE) --no-print-directory lane-place

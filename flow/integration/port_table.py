@@ -12,7 +12,7 @@ GROUPS = [
     ("`phyN_*`", r"^phy\d+_", "input", "375 ps in"),
     ("`riC_*` inputs", r"^ri\d+_(?!ready$)", "input", "470 ps in"),
     ("`riC_ready`", r"^ri\d+_ready$", "output", "515 ps out"),
-    ("`rrC_ready`", r"^rr\d+_ready$", "input", "470 ps in"),
+    ("`rrC_ready`", r"^rr\d+_ready$", "input", "600 ps in"),
     ("`rrC_*` outputs", r"^rr\d+_(?!ready$)", "output", "515 ps out"),
     ("`axi_*` inputs", r"^axi_", "input", "845 ps in"),
     ("`axi_*` outputs", r"^axi_", "output", "845 ps out"),

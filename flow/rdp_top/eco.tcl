@@ -2,7 +2,21 @@ set step $::env(TOP_ECO_STEP)
 set eco_dir $::env(TOP_ECO_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 set constraints [file normalize [file join $flow_dir .. .. constraints]]
-set previous [dict get {clocks "" func clocks shift_fast func shift_slow shift_fast setup shift_slow route setup} $step]
+# A round either repairs the functional mode at SS and FF together (func), or, where a port budget is tight,
+# at each corner alone (func_slow, then func_fast), since the SDC's reference register for the port budgets
+# is the one nearest the mean clock arrival at every loaded corner: with both loaded it sat 111 ps after the
+# mean at SS on the 600 ps rrC_ready budget, and hold repair at FF put another buffer on the port.
+# The split round ends with hold at each corner again (hold_slow, hold_fast), since setup repair at SS alone
+# left SS hold at -6.3 ps on the first release 1.1 round.
+set previous [dict get {clocks "" func clocks func_slow clocks func_fast func_slow shift_fast func
+  shift_slow shift_fast setup shift_slow hold_slow setup hold_fast hold_slow route setup} $step]
+if {[info exists ::env(TOP_ECO_SPLIT)]} {
+  if {$step eq "shift_fast"} {
+    set previous func_fast
+  } elseif {$step eq "route"} {
+    set previous hold_fast
+  }
+}
 set mode [expr {$step in {shift_fast shift_slow} ? "shift" : "func"}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -345,12 +359,16 @@ proc buffer_bare_inputs {} {
   log_step "port buffers: $buffered"
 }
 
-if {$step eq "clocks"} {
+# A functional ECO that edited the routed top before this round leaves the routed top's nets in the round's
+# folder, so that the nets it touched are estimated and routed again too.
+if {$step eq "clocks" && ![file exists $eco_dir/routed_nets.tcl]} {
   set signatures [net_signatures]
   set file [open $eco_dir/routed_nets.tcl w]
   puts $file "# Written by flow/rdp_top/eco.tcl: each net of the routed top and its pins."
   puts $file [list set routed_nets $signatures]
   close $file
+}
+if {$step eq "clocks"} {
   set masters_before [cell_masters]
   repair_clock_leaves
   load_parasitics
@@ -358,7 +376,196 @@ if {$step eq "clocks"} {
   report_slack "after the clock leaves"
 }
 
-if {$step eq "func"} {
+# RELOADS
+# A repair command that resizes a cell estimates its nets again from placement, in place of sign-off's
+# extraction of their routed wires, and judges its own work on those estimates. On the second release 1.1
+# round (run 026) func_slow ended at -8.9 ps at SS, and the same database read -130.8 ps once its parasitics
+# were loaded again as the next session loads them; the setup session then ended at -24.5 ps and the next
+# read -65.5 ps. With TOP_ECO_RELOAD_PASSES, a setup or hold repair is followed by that many passes of
+# loading the parasitics again (sign-off's SPEF on every net whose pins are unchanged, estimates on the
+# rest) and repairing again, so that the session ends on what the next session reads.
+set reload_passes [expr {[info exists ::env(TOP_ECO_RELOAD_PASSES)] ? $::env(TOP_ECO_RELOAD_PASSES) : 0}]
+proc reload_and_repair {masters_before args} {
+  for {set pass 1} {$pass <= $::reload_passes} {incr pass} {
+    load_parasitics
+    report_slack "reloaded ($pass)"
+    repair_timing_helper {*}$args
+    legalize $masters_before
+    report_slack "after repair ($pass)"
+  }
+  if {$::reload_passes > 0} {
+    load_parasitics
+    report_slack "reloaded at the end"
+  }
+}
+
+# PORT HOLD BUFFERS
+# Hold repair at FF puts its buffers at an input port, where every register behind the port waits for them
+# at SS too, and setup repair keeps them (-skip_buffer_removal). On the second release 1.1 round (run 026)
+# each rrC_ready port still had three or four hold buffers from the first round (about 70 ps at SS) while
+# its paths held +48 ps of hold at FF on sign-off's extraction. With TOP_ECO_TRIM_HOLD_PORTS (port name
+# patterns), the func_fast session takes such buffers off, one at a time from the port, while the port's
+# worst hold slack at FF stays at TOP_ECO_TRIM_HOLD_MARGIN or more; the buffer whose removal breaks that
+# goes back in its place.
+proc port_hold_chain {bterm} {
+  set net [$bterm getNet]
+  set chain {}
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match hold* [$inst getName]]} break
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+proc port_hold_slack {port} {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "ECO $::step: no hold path from the port $port"
+  }
+  return [expr {[$path slack] * 1e12}]
+}
+
+proc trim_port_hold_buffers {patterns margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    set before [port_hold_slack $name]
+    set removed 0
+    foreach inst [port_hold_chain [$block findBTerm $name]] {
+      set master [[$inst getMaster] getName]
+      set inst_name [$inst getName]
+      lassign [$inst getLocation] x y
+      set port_net [[$block findBTerm $name] getNet]
+      remove_buffers [get_cells $inst_name]
+      set now [port_hold_slack $name]
+      if {$now < $margin} {
+        insert_buffer -buffer_cell $master -net [get_nets [$port_net getName]] -buffer_name ${inst_name}_kept \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        set now [port_hold_slack $name]
+        break
+      }
+      incr removed
+    }
+    log_step [format "port %s: %d hold buffers taken off, hold at FF from %.1f to %.1f ps" $name $removed $before $now]
+  }
+}
+
+# READY TREES
+# Each rrC_ready port fans out to 158 select pins of its channel's return port. After the first round, the
+# path from the port was its hold buffers, the edit's tree and the repairs' rebuffers stacked one pass after
+# another: on trial 9's second round with trial 12's settings the worst ran through three hold buffers and
+# four rebuffers in series behind the tree's first buffer (128.7 ps of the 237.7 from the port to D at SS,
+# run 026), which no later repair took out. With TOP_ECO_REBUILD_TREES (port name patterns), func_slow takes every buffer between such a port
+# and its first gates off and builds the fanout again from the loads as they are placed: groups of twelve,
+# split along the longer side, a buffer at each group's centre, and levels of those until one buffer is left
+# at the port. Hold at FF is then repaired where it is short, behind the tree.
+proc tree_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [tree_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [tree_groups [lrange $sorted $half end] $size]]
+}
+
+proc tree_buffer {name master driver_net loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set count [llength $loads]
+  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  return [$inst findITerm A]
+}
+
+proc rebuild_port_tree {port_name size} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port_name] getNet]
+  set nets [list $root]
+  set cone {}
+  set leaves {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend cone $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend leaves $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $leaves] < 2} {
+    error "ECO $::step: the port $port_name has [llength $leaves] loads behind its buffers"
+  }
+  set dead_nets [lmap inst $cone {[$inst findITerm Y] getNet}]
+  foreach iterm $leaves {
+    $iterm disconnect
+  }
+  foreach inst $cone {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $dead_nets {
+    odb::dbNet_destroy $net
+  }
+  set level 0
+  set loads $leaves
+  while {[llength $loads] > 1} {
+    set inputs {}
+    set index 0
+    set master [expr {$level == 0 ? "BUFx12f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+    foreach group [tree_groups $loads $size] {
+      lappend inputs [tree_buffer ${port_name}_tree_${level}_$index $master $root $group]
+      incr index
+    }
+    set loads $inputs
+    incr level
+  }
+  log_step "$port_name: [llength $cone] buffers replaced by a tree of $level levels over [llength $leaves] loads"
+}
+
+if {$step eq "func_slow" && [info exists ::env(TOP_ECO_REBUILD_TREES)] && $::env(TOP_ECO_REBUILD_TREES) ne ""} {
+  set masters_before [cell_masters]
+  foreach port [get_ports $::env(TOP_ECO_REBUILD_TREES)] {
+    rebuild_port_tree [get_full_name $port] 12
+  }
+  legalize $masters_before
+  load_parasitics
+  report_slack "after the ready trees"
+}
+
+if {$step in {func func_slow}} {
   set masters_before [cell_masters]
   buffer_bare_inputs
   repair_clock_leaves
@@ -366,9 +573,29 @@ if {$step eq "func"} {
   report_slack "after the port buffers and clock leaves"
   repair_design -slew_margin $::env(SLEW_MARGIN)
   repair_timing_helper -setup -skip_buffer_removal -setup_margin $setup_margin
+  if {$step eq "func"} {
+    repair_timing_helper -hold
+  }
+  legalize $masters_before
+  report_slack "after repair"
+  if {$step eq "func_slow"} {
+    reload_and_repair $masters_before -setup -skip_buffer_removal -setup_margin $setup_margin
+  }
+}
+
+if {$step in {func_fast hold_slow hold_fast}} {
+  set masters_before [cell_masters]
   repair_timing_helper -hold
   legalize $masters_before
   report_slack "after repair"
+  reload_and_repair $masters_before -hold
+  if {$step eq "func_fast" && [info exists ::env(TOP_ECO_TRIM_HOLD_PORTS)] && $::env(TOP_ECO_TRIM_HOLD_PORTS) ne ""} {
+    set masters_before [cell_masters]
+    trim_port_hold_buffers $::env(TOP_ECO_TRIM_HOLD_PORTS) $::env(TOP_ECO_TRIM_HOLD_MARGIN)
+    legalize $masters_before
+    load_parasitics
+    report_slack "after the port hold buffers"
+  }
 }
 
 if {$step eq "shift_fast" || $step eq "shift_slow"} {
@@ -388,6 +615,7 @@ if {$step eq "setup"} {
   repair_timing_helper -setup -skip_buffer_removal -setup_margin $setup_margin
   legalize $masters_before
   report_slack "after repair"
+  reload_and_repair $masters_before -setup -skip_buffer_removal -setup_margin $setup_margin
 }
 
 # The boxes of a via on the given layers, relative to its origin, kept for each via.
@@ -598,7 +826,10 @@ if {$step eq "route"} {
     $net clearGuides
     grt::add_net_to_route $net
   }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+  # A functional ECO's edit can leave a few global-route edges one track over (ten on the first release 1.1
+  # route, beside channel 2's column); the detailed route then clears them, and its violations decide.
+  set congestion [expr {[info exists ::env(TOP_ECO_ALLOW_CONGESTION)] ? "-allow_congestion" : ""}]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose {*}$congestion
 
   set_propagated_clock [all_clocks]
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \

@@ -48,11 +48,20 @@ type
     half: Half;
   end;
 
+  Transfer: record
+    id: Id;
+    beat: 0..3;
+    err: boolean;
+    ok: boolean;
+    excused: boolean;
+  end;
+
 var
   -- DRAM and host
   dram: array [Id] of DramRead;
   hostq: array [Position] of Expect;
   hostn: Count;
+  host_second: boolean;                   -- first transfer of the oldest expected half taken
   faults: 0..FAULTS;
   suspect: array [Lane] of boolean;
 
@@ -61,8 +70,8 @@ var
   slot_head: Slot;
   slot_count: 0..READS;
   order: array [Position] of Entry;
-  order_head: Position;                   -- oldest half not yet returned
-  done: Count;                            -- popped or flushed, waiting for the return port
+  order_head: Position;                   -- oldest half not yet sent to the return port
+  done: Count;                            -- popped or flushed, not yet sent to the return port
   scheduled: Count;                       -- waiting for bursts
 
   -- arrival windows and elastic buffers
@@ -79,8 +88,12 @@ var
   ri_ready: boolean;
 
   -- return port
+  first_sent: boolean;                    -- first transfer of the half at order_head sent
   rr_valid: boolean;
-  rr_second: boolean;
+  port: Transfer;
+  skid_valid: boolean;
+  skid: Transfer;
+  returned: boolean;                      -- registered handshake of beat 3
 
 -- SET POINTS AND LANES
 function Latency(s: 0..1): Time;
@@ -166,12 +179,12 @@ begin
   end;
 end;
 
-procedure HostTake(i: Id; h: Half; beat: 0..3; err: boolean; ok: boolean; excused: boolean);
+procedure HostTake(t: Transfer);
 begin
   if hostn = 0 then error "transfer with no read outstanding"; endif;
-  if hostq[0].id != i | hostq[0].half != h then error "half returned out of due order"; endif;
-  if beat / 2 != h then error "rr_beat does not match the half"; endif;
-  if !err & !ok & !excused then error "half returned with rr_err low and data of another half"; endif;
+  if hostq[0].id != t.id | hostq[0].half != t.beat / 2 then error "half returned out of due order"; endif;
+  if t.beat % 2 != (host_second ? 1 : 0) then error "transfer of a half lost or repeated"; endif;
+  if !t.err & !t.ok & !t.excused then error "half returned with rr_err low and data of another half"; endif;
 end;
 
 procedure HostDone();
@@ -181,6 +194,26 @@ begin
   end;
   hostn := hostn - 1;
   undefine hostq[hostn];
+end;
+
+function Outstanding(i: Id): boolean;
+begin
+  return exists k: Position do k < hostn & hostq[k].id = i endexists;
+end;
+
+function Expected(t: Transfer; k: Count; second: boolean): boolean;
+begin
+  return k < hostn & hostq[k].id = t.id & hostq[k].half = t.beat / 2 & t.beat % 2 = (second ? 1 : 0);
+end;
+
+-- half at order_head against the host queue, behind the halves whose second transfer waits at the port
+function SendingExpected(): boolean;
+var k: Count;
+begin
+  k := 0;
+  if rr_valid & port.beat % 2 = 1 then k := k + 1; endif;
+  if skid_valid & skid.beat % 2 = 1 then k := k + 1; endif;
+  return k < hostn & hostq[k].id = slot_id[order[order_head].slot] & hostq[k].half = order[order_head].half;
 end;
 
 -- RELEASE ORDER
@@ -281,6 +314,7 @@ begin
   end;
   undefine hostq;
   hostn := 0;
+  host_second := false;
   faults := FAULTS;
   for l: Lane do suspect[l] := false; end;
   undefine slot_id;
@@ -299,8 +333,12 @@ begin
   offender_valid := false;
   quiet := 0;
   ri_ready := true;
+  first_sent := false;
   rr_valid := false;
-  rr_second := false;
+  undefine port;
+  skid_valid := false;
+  undefine skid;
+  returned := false;
 end;
 
 -- ONE CYCLE
@@ -311,34 +349,39 @@ ruleset issue: 0..2; late0: boolean; late1: boolean; ready: boolean; fault: 0..3
     (fault = 0 | faults > 0) & (fault != 3 | DISPLACE) & (fault != 0 | fault_lane = 0)
   ==>
   var found: boolean; missing: boolean; s: Slot; i: Id; free: boolean; even: Time; odd: Time;
-      ok: boolean; p: Position; late: boolean;
+      ok: boolean; p: Position; late: boolean; taken: boolean; port_free: boolean; send: boolean;
+      sent: Transfer; offered: boolean; held: Transfer;
   begin
     found := false;
     if fault != 0 then faults := faults - 1; endif;
+    taken := rr_valid & ready;
+    port_free := !rr_valid | ready;
+    offered := rr_valid & !ready;
+    if offered then held := port; endif;
 
-    -- RETURN PORT
-    if rr_valid & ready then
-      p := order[order_head].slot;
-      HostTake(slot_id[p], order[order_head].half, 2 * order[order_head].half + (rr_second ? 1 : 0),
-               order[order_head].stage = Flushed,
-               order[order_head].stage = Popped & order[order_head].ok,
-               order[order_head].stage = Popped & order[order_head].excused);
-      if rr_second then
+    -- SLOT FREE
+    -- The beat 3 handshake is registered before the slot count sees it.
+    if returned then
+      i := slot_id[slot_head];
+      undefine slot_id[slot_head];
+      slot_head := (slot_head + 1) % READS;
+      slot_count := slot_count - 1;
+      Retire(i);
+      returned := false;
+    endif;
+
+    -- HANDSHAKE
+    if taken then
+      HostTake(port);
+      if host_second then
         HostDone();
-        rr_second := false;
-        if order[order_head].half = 1 then
-          if p != slot_head then error "slot ring freed out of order"; endif;
-          i := slot_id[p];
-          undefine slot_id[p];
-          slot_head := (slot_head + 1) % READS;
-          slot_count := slot_count - 1;
-          Retire(i);
-        endif;
-        undefine order[order_head];
-        order_head := (order_head + 1) % ENTRIES;
-        done := done - 1;
+        host_second := false;
       else
-        rr_second := true;
+        host_second := true;
+      endif;
+      if port.beat = 3 then
+        if port.id != slot_id[slot_head] then error "slot ring freed out of order"; endif;
+        returned := true;
       endif;
     endif;
 
@@ -451,6 +494,50 @@ ruleset issue: 0..2; late0: boolean; late1: boolean; ready: boolean; fault: 0..3
                  arrived[l] < scheduled & order[At(done + arrived[l])].due + Offset(l) = -1
                endexists;
 
+    -- SEND
+    -- The channel side sees only the skid valid bit, never ready.
+    send := done > 0 & !skid_valid;
+    if send then
+      p := order_head;
+      sent.id := slot_id[order[p].slot];
+      sent.beat := 2 * order[p].half + (first_sent ? 1 : 0);
+      sent.err := order[p].stage = Flushed;
+      sent.ok := order[p].stage = Popped & order[p].ok;
+      sent.excused := order[p].stage = Popped & order[p].excused;
+      if first_sent then
+        undefine order[p];
+        order_head := (order_head + 1) % ENTRIES;
+        done := done - 1;
+      endif;
+      first_sent := !first_sent;
+    endif;
+
+    -- PORT REGISTER AND SKID ENTRY
+    if port_free then
+      if skid_valid then
+        port := skid;
+        rr_valid := true;
+        skid_valid := false;
+        undefine skid;
+      elsif send then
+        port := sent;
+        rr_valid := true;
+      else
+        rr_valid := false;
+        undefine port;
+      endif;
+    elsif send then
+      skid := sent;
+      skid_valid := true;
+    endif;
+
+    if offered then
+      if !rr_valid | port.id != held.id | port.beat != held.beat | port.err != held.err |
+         port.ok != held.ok | port.excused != held.excused then
+        error "port outputs changed while offered";
+      endif;
+    endif;
+
     -- NEXT CYCLE
     drain := found | missing;
     for k: Position do
@@ -470,8 +557,6 @@ ruleset issue: 0..2; late0: boolean; late1: boolean; ready: boolean; fault: 0..3
     endif;
     if quiet > 0 then quiet := quiet - 1; endif;
     ri_ready := !drain & quiet = 0 & slot_count < READS;
-    rr_valid := done > 0;
-    if done = 0 then rr_second := false; endif;
   end;
 endruleset;
 
@@ -485,8 +570,34 @@ invariant "elastic buffer holds the counted bursts"
 invariant "scheduled halves leave by the end of their window"
   forall k: Position do k < scheduled -> order[At(done + k)].due >= -3 endforall;
 
-invariant "every expected half is scheduled or waiting for the return port"
-  hostn = done + scheduled + (offender_valid ? 2 : 0);
+invariant "every expected half is scheduled, waiting to be sent or in the port or skid entry"
+  hostn = done + scheduled + (offender_valid ? 2 : 0) +
+          (rr_valid & port.beat % 2 = 1 ? 1 : 0) + (skid_valid & skid.beat % 2 = 1 ? 1 : 0);
+
+invariant "skid entry full only behind a full port register"
+  skid_valid -> rr_valid;
+
+invariant "first transfer sent only of a half waiting to be sent"
+  first_sent -> done > 0;
+
+invariant "port register holds the next transfer in due order"
+  rr_valid -> Expected(port, 0, host_second);
+
+invariant "skid entry holds the transfer after the port register"
+  skid_valid -> (port.beat % 2 = 0 ? Expected(skid, 0, true) : Expected(skid, 1, false));
+
+invariant "next transfer sent follows the port register and skid entry"
+  (skid_valid ? skid.beat % 2 = 1 : (rr_valid ? port.beat % 2 = 1 : !host_second)) = !first_sent &
+  (done > 0 -> SendingExpected());
+
+invariant "every expected half belongs to a held slot"
+  forall k: Position do k < hostn -> Held(hostq[k].id) endforall;
+
+invariant "a slot is held until the cycle after its last transfer is taken"
+  forall s: Slot do
+    (s - slot_head + READS) % READS < slot_count ->
+      (Outstanding(slot_id[s]) ? !(returned & s = slot_head) : returned & s = slot_head)
+  endforall;
 
 -- REACHED AT LEAST ONCE
 cover "halves of two reads interleave"
@@ -501,5 +612,11 @@ cover "wrong burst passed before the extra burst is found"
 cover "order error"
   offender_valid;
 
-cover "both slots held while the port stalls"
-  slot_count = READS & rr_valid & done = ENTRIES;
+cover "both slots held while the port and skid entry stall"
+  slot_count = READS & skid_valid & done > 0;
+
+cover "skid entry holds the first transfer of the next half"
+  skid_valid & skid.beat % 2 = 0;
+
+cover "buffer full in the cycle after the last transfer of a read is taken"
+  returned & slot_count = READS;

@@ -42,8 +42,9 @@ exec 9> "$out.lock"
 flock -n 9 || fail "another run is using $out"
 rm -rf "$out"
 mkdir -p "$out"
-cell_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-for file in "${sources[@]}" "${extra[@]}" "$cell_models" "tests/xcheck/rdp_${level}_xcheck_tb.sv"; do
+cell_models=("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v")
+for file in "${sources[@]}" "${extra[@]}" "${cell_models[@]}" "tests/xcheck/rdp_${level}_xcheck_tb.sv"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -83,7 +84,7 @@ fi
 # COMPILE AND RUN
 # The testbench goes first, so that its timescale holds for the RTL too.
 iverilog -g2012 "${defines[@]}" -s "rdp_${level}_xcheck_tb" -o "$out/sim.vvp" \
-  "tests/xcheck/rdp_${level}_xcheck_tb.sv" "${ordered[@]}" "${extra[@]}" "$cell_models" \
+  "tests/xcheck/rdp_${level}_xcheck_tb.sv" "${ordered[@]}" "${extra[@]}" "${cell_models[@]}" \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile failed, see $out/compile.log"; }
 
 start=$(date +%s)

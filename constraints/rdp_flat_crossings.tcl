@@ -93,7 +93,7 @@ proc flat_crossings {instance mode lane_clock core_clock} {
   set write_pointer_sync [flat_named $core $instance/*u_write_sync.first_stage*]
   set read_pointer_sync [flat_named $lane $instance/*u_read_sync.first_stage*]
   set lane_sources [concat [flat_named $lane $instance/*g_entry*stored*] [flat_named $lane $instance/*overflow_toggle*] \
-    [flat_named $lane $instance/*u_lane_reset_sync.second_stage*]]
+    [flat_named $lane $instance/*u_lane_reset_sync.second_stage*] [flat_named $lane $instance/*write_running*]]
   if {$mode eq "func"} {
     set from_lane [get_clocks $lane_clock]
     set from_core [get_clocks $core_clock]

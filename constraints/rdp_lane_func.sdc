@@ -78,8 +78,10 @@ set entries [registers_named lane_rclk *g_entry*stored*]
 set_max_delay 750 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 
-# The overflow toggle and the synchronized lane reset each enter their own synchronizer in the core clock.
-set lane_status [concat [registers_named lane_rclk *overflow_toggle*] [registers_named lane_rclk *u_lane_reset_sync.second_stage*]]
+# The overflow toggle and the synchronized lane reset each enter their own synchronizer in the core clock,
+# and the write side's running flag resets the pointer reset synchronizer of the read side.
+set lane_status [concat [registers_named lane_rclk *overflow_toggle*] [registers_named lane_rclk *u_lane_reset_sync.second_stage*] \
+  [registers_named lane_rclk *write_running*]]
 set_max_delay 750 -ignore_clock_latency -from $lane_status -to [get_clocks core_clk]
 set_false_path -hold -from $lane_status -to [get_clocks core_clk]
 

@@ -82,6 +82,6 @@ set_false_path -hold -from [get_clocks scan_core_clk] -to $read_pointer_sync
 
 # The entries are read through the read mux, and the lane status enters its own synchronizers.
 set lane_sources [concat [registers_named scan_clk *g_entry*stored*] [registers_named scan_clk *overflow_toggle*] \
-  [registers_named scan_clk *u_lane_reset_sync.second_stage*]]
+  [registers_named scan_clk *u_lane_reset_sync.second_stage*] [registers_named scan_clk *write_running*]]
 set_max_delay 750 -ignore_clock_latency -from $lane_sources -to [get_clocks scan_core_clk]
 set_false_path -hold -from $lane_sources -to [get_clocks scan_core_clk]

@@ -15,6 +15,7 @@ module rdp_arrival_check
   input  logic [WINDOW_DEPTH-1:0][DUE_BITS-1:0] window_due,
   input  logic [WINDOW_INDEX_BITS-1:0]          window_head_next,
   input  logic [WINDOW_INDEX_BITS:0]            window_count,
+  input  logic [WINDOW_INDEX_BITS:0]            overdue_count,     // halves from the head OVERDUE_AGE or more past due
 
   output logic                                  error,
   output logic                                  measured_valid,
@@ -30,9 +31,11 @@ module rdp_arrival_check
   logic [DUE_BITS-1:0]          window_start;    // now minus offset
   logic [DUE_BITS-1:0]          target_due;
   logic                         target_known;
+  logic                         target_overdue;  // lateness is OVERDUE_AGE minus offset or more, and not compared
   logic signed [DUE_BITS-1:0]   lateness;        // cycles since the target's window opened
 
   assign target_known = held < window_count;
+  assign target_overdue = held < overdue_count;
 
   always_comb begin
     target_due = '0;
@@ -48,7 +51,9 @@ module rdp_arrival_check
   end
 
   // CHECK
-  // A burst whose half is not in the window yet is due more than six cycles ahead, so it is early.
+  // A burst whose half is not in the window yet is due more than six cycles ahead, so it is early. A target
+  // half in the window is never more than six cycles early, so a half that is not overdue gives a lateness
+  // within the range of the modulo difference.
   logic counted;
   logic taken;
   logic in_window;
@@ -58,10 +63,10 @@ module rdp_arrival_check
 
   assign counted = burst_arrived & ~ignore;
   assign taken = counted & target_known;
-  assign early = lateness < 0;
-  assign in_window = (lateness == 0) | (lateness == 1);
+  assign early = ~target_overdue & (lateness < 0);
+  assign in_window = ~target_overdue & ((lateness == 0) | (lateness == 1));
   assign unexpected = counted & ~(target_known & in_window);
-  assign missing = ~counted & ~ignore & target_known & ~early & (lateness != 0);
+  assign missing = ~counted & ~ignore & target_known & ~early & (target_overdue | (lateness != 0));
   assign error = check_enable & (unexpected | missing);
 
   always_comb begin
@@ -92,7 +97,7 @@ module rdp_arrival_check
   assign arrival = lateness + DUE_BITS'(offset);
 
   always_comb begin
-    if (arrival > 31)
+    if (target_overdue | (arrival > 31))
       arrival_limited = 6'd31;
     else if (arrival < -32)
       arrival_limited = 6'd32;

@@ -65,6 +65,7 @@ module rdp_channel
   logic [ISSUE_QUEUE_DEPTH-1:0]               odd_four_queued;
   logic [ISSUE_QUEUE_DEPTH-1:0][1:0]          mode_queued;
   logic [ISSUE_QUEUE_DEPTH-1:0]               even_first_queued;
+  logic [ISSUE_QUEUE_DEPTH-1:0]               overdue_queued;
   logic [READ_COUNT_BITS-1:0]           odd_popped;
   logic [READ_COUNT_BITS-1:0]           odd_popped_next;
   logic [READ_COUNT_BITS-1:0]           reads_done;
@@ -113,7 +114,8 @@ module rdp_channel
     .even_due(even_due),
     .odd_four_queued(odd_four_queued),
     .mode_queued(mode_queued),
-    .even_first_queued(even_first_queued)
+    .even_first_queued(even_first_queued),
+    .overdue_queued(overdue_queued)
   );
 
   // DESKEW CONTROL
@@ -145,6 +147,7 @@ module rdp_channel
     .odd_four_queued(odd_four_queued),
     .mode_queued(mode_queued),
     .even_first_queued(even_first_queued),
+    .overdue_queued(overdue_queued),
     .reads_done(reads_done),
     .now(now),
     .odd_popped(odd_popped),

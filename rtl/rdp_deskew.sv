@@ -32,6 +32,7 @@ module rdp_deskew
   input  logic [ISSUE_QUEUE_DEPTH-1:0]              odd_four_queued,
   input  logic [ISSUE_QUEUE_DEPTH-1:0][1:0]         mode_queued,
   input  logic [ISSUE_QUEUE_DEPTH-1:0]              even_first_queued,
+  input  logic [ISSUE_QUEUE_DEPTH-1:0]              overdue_queued,
   input  logic [READ_COUNT_BITS-1:0]                reads_done,
   output logic [DUE_BITS-1:0]                       now,
   output logic [READ_COUNT_BITS-1:0]                odd_popped,
@@ -112,8 +113,10 @@ module rdp_deskew
   logic                         fill_odd_four;
   logic [1:0]                   fill_entry_mode;
   logic                         fill_order;
+  logic                         fill_overdue;
   logic                         stepped_order;
   logic                         candidate_valid;
+  logic                         candidate_overdue; // OVERDUE_AGE or more cycles past due
   logic                         candidate_odd;
   logic [DUE_BITS-1:0]          candidate_due;
   logic [1:0]                   candidate_mode;
@@ -137,11 +140,13 @@ module rdp_deskew
     fill_odd_four = 1'b0;
     fill_entry_mode = '0;
     fill_order = 1'b0;
+    fill_overdue = 1'b0;
     stepped_order = 1'b0;
     for (int entry = 0; entry < ISSUE_QUEUE_DEPTH; entry++) begin
       fill_even_due = fill_even_due | (even_due[entry] & {DUE_BITS{fill_index == QUEUE_INDEX_BITS'(entry)}});
       fill_odd_four = fill_odd_four | (odd_four_queued[entry] & (fill_index == QUEUE_INDEX_BITS'(entry)));
       fill_entry_mode = fill_entry_mode | (mode_queued[entry] & {2{fill_index == QUEUE_INDEX_BITS'(entry)}});
+      fill_overdue = fill_overdue | (overdue_queued[entry] & (fill_index == QUEUE_INDEX_BITS'(entry)));
       fill_order = fill_order | (even_first_queued[entry] & (fill_even[QUEUE_INDEX_BITS-1:0] == QUEUE_INDEX_BITS'(entry)));
       stepped_order = stepped_order | (even_first_queued[entry] & (stepped_even[QUEUE_INDEX_BITS-1:0] == QUEUE_INDEX_BITS'(entry)));
     end
@@ -164,9 +169,11 @@ module rdp_deskew
   );
 
   // The candidate is the half at the pointer as it was in the last cycle. It is stale after an add or
-  // after a new read changed the parity at the pointer.
+  // after a new read changed the parity at the pointer. A half that waited behind a full window may be
+  // long past due. Once its read is marked overdue its due cycle is not compared, and before that the
+  // compare is in range.
   assign fill_slack = fill_limit - candidate_due;
-  assign append = candidate_valid & (candidate_odd == fill_is_odd) & ~fill_slack[DUE_BITS-1] &
+  assign append = candidate_valid & (candidate_odd == fill_is_odd) & (candidate_overdue | ~fill_slack[DUE_BITS-1]) &
                   (window_count != (WINDOW_INDEX_BITS + 1)'(WINDOW_DEPTH));
 
   always_ff @(posedge core_clk) begin
@@ -174,6 +181,7 @@ module rdp_deskew
     candidate_odd <= fill_is_odd;
     candidate_due <= fill_even_due + (fill_is_odd ? (fill_odd_four ? DUE_BITS'(4) : DUE_BITS'(2)) : '0);
     candidate_mode <= fill_entry_mode;
+    candidate_overdue <= fill_overdue;
   end
 
   always_ff @(posedge core_clk) begin
@@ -224,6 +232,53 @@ module rdp_deskew
     assign window_mode[entry] = stored_mode;
   end
 
+  // OVERDUE HALVES
+  // The window is in due order, so the halves that are OVERDUE_AGE or more cycles past due are the first
+  // overdue_count from the head. The half after them is checked in every cycle and joins them once it is
+  // that old. It is never older than that by more than a few cycles, so its modulo compare is in range. A
+  // half added already overdue is the youngest, so every half in the window is then overdue.
+  logic [WINDOW_INDEX_BITS:0]    overdue_count;
+  logic [WINDOW_INDEX_BITS:0]    overdue_after;
+  logic [WINDOW_INDEX_BITS:0]    overdue_count_next;
+  logic [WINDOW_INDEX_BITS-1:0]  boundary;
+  logic [DUE_BITS-1:0]           boundary_due;
+  logic [DUE_BITS-1:0]           boundary_mark;    // now minus OVERDUE_AGE
+  logic [DUE_BITS-1:0]           boundary_late;    // cycles the boundary half is past OVERDUE_AGE
+  logic                          boundary_overdue;
+
+  assign boundary = window_head + overdue_count[WINDOW_INDEX_BITS-1:0];
+
+  always_comb begin
+    boundary_due = '0;
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      boundary_due = boundary_due | (window_due[entry] & {DUE_BITS{boundary == WINDOW_INDEX_BITS'(entry)}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    boundary_mark <= now + DUE_BITS'(1) - DUE_BITS'(OVERDUE_AGE);
+  end
+
+  assign boundary_late = boundary_mark - boundary_due;
+  assign boundary_overdue = (overdue_count < window_count) & ~boundary_late[DUE_BITS-1];
+  assign overdue_after = overdue_count + (WINDOW_INDEX_BITS + 1)'(boundary_overdue);
+
+  always_comb begin
+    if (append & candidate_overdue)
+      overdue_count_next = window_count_next;
+    else if (any_pop & (overdue_after != '0))
+      overdue_count_next = overdue_after - (WINDOW_INDEX_BITS + 1)'(1);
+    else
+      overdue_count_next = overdue_after;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      overdue_count <= '0;
+    else
+      overdue_count <= overdue_count_next;
+  end
+
   // HEAD HALF
   logic                          head_odd;
   logic [DUE_BITS-1:0]           head_due;
@@ -247,7 +302,7 @@ module rdp_deskew
   end
 
   assign head_slack = pop_start - head_due;
-  assign head_reached = (window_count != '0) & ~head_slack[DUE_BITS-1];
+  assign head_reached = (window_count != '0) & (~head_slack[DUE_BITS-1] | (overdue_count != '0));
 
   always_ff @(posedge core_clk) begin
     pop_start <= now + DUE_BITS'(2) - DUE_BITS'(largest_offset);
@@ -369,6 +424,7 @@ module rdp_deskew
       .window_due(window_due),
       .window_head_next(window_head_next),
       .window_count(window_count),
+      .overdue_count(overdue_count),
       .error(lane_error[lane]),
       .measured_valid(measured_valid[lane]),
       .measured_offset(measured_offset[lane])

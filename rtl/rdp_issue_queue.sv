@@ -34,7 +34,8 @@ module rdp_issue_queue
   output logic [ISSUE_QUEUE_DEPTH-1:0][DUE_BITS-1:0] even_due,
   output logic [ISSUE_QUEUE_DEPTH-1:0]              odd_four_queued,
   output logic [ISSUE_QUEUE_DEPTH-1:0][1:0]         mode_queued,
-  output logic [ISSUE_QUEUE_DEPTH-1:0]              even_first_queued
+  output logic [ISSUE_QUEUE_DEPTH-1:0]              even_first_queued,
+  output logic [ISSUE_QUEUE_DEPTH-1:0]              overdue_queued
 );
 
   // ISSUE REGISTER
@@ -195,6 +196,19 @@ module rdp_issue_queue
       read_count <= read_count_next;
   end
 
+  // OVERDUE READS
+  // In training a half can wait for its burst without limit, and a due cycle compared modulo 2**DUE_BITS
+  // would then seem to lie ahead again. A read is marked overdue from the cycle in which its even half is
+  // OVERDUE_AGE + 4 cycles past due, so both its halves are then at least OVERDUE_AGE cycles past due. The
+  // mark is found by an equal compare, which every read meets, because it enters the queue before its due
+  // cycle. The even half of a read that is not marked is due at most OVERDUE_AGE + 3 cycles ago, well
+  // within the range of the modulo compare.
+  logic [DUE_BITS-1:0] overdue_mark;               // now minus OVERDUE_AGE + 3
+
+  always_ff @(posedge core_clk) begin
+    overdue_mark <= now - DUE_BITS'(OVERDUE_AGE + 2);
+  end
+
   for (genvar index = 0; index < ISSUE_QUEUE_DEPTH; index++) begin : g_entry
     logic                entry_clk;
     logic [DUE_BITS-1:0] stored_due;
@@ -214,6 +228,13 @@ module rdp_issue_queue
       stored_odd_four <= new_odd_four;
       stored_mode <= new_mode;
       stored_even_first <= even_first;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n | (enqueue & (new_index == QUEUE_INDEX_BITS'(index))))
+        overdue_queued[index] <= 1'b0;
+      else if (stored_due == overdue_mark)
+        overdue_queued[index] <= 1'b1;
     end
 
     assign even_due[index] = stored_due;

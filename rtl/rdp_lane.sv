@@ -40,6 +40,7 @@ module rdp_lane
   logic [POINTER_BITS-1:0] read_gray;
   logic [EB_DEPTH-1:0]     read_select;
   logic                    overflow_toggle;
+  logic                    write_running;
   logic [BURST_BITS-1:0]   read_entry_data;
   logic [DMI_BITS-1:0]     read_entry_dmi;
   logic                    read_valid;
@@ -86,6 +87,7 @@ module rdp_lane
     .read_select(read_select),
     .write_gray(write_gray),
     .overflow_toggle(overflow_toggle),
+    .write_running(write_running),
     .read_entry_data(read_entry_data),
     .read_entry_dmi(read_entry_dmi)
   );
@@ -100,6 +102,8 @@ module rdp_lane
     .write_gray(write_gray),
     .overflow_toggle(overflow_toggle),
     .lane_rst_sync_n(lane_rst_sync_n),
+    // In scan mode the lane side is never reset, and shift data on the flop does not reach the reset pins.
+    .pointer_rst_n(write_running | scan_mode),
     .read_entry_data(read_entry_data),
     .read_entry_dmi(read_entry_dmi),
     .read_gray(read_gray),

@@ -12,6 +12,7 @@ module rdp_lane_buffer
   input  logic [EB_DEPTH-1:0]     read_select,      // core_clk
   output logic [POINTER_BITS-1:0] write_gray,
   output logic                    overflow_toggle,
+  output logic                    write_running,      // 0 from the edge at which a reset moves the pointer
   output logic [BURST_BITS-1:0]   read_entry_data,
   output logic [DMI_BITS-1:0]     read_entry_dmi
 );
@@ -68,6 +69,13 @@ module rdp_lane_buffer
       full_gray <= gray(full_binary_next);
       write_select <= {write_select[EB_DEPTH-2:0], write_select[EB_DEPTH-1]};
     end
+  end
+
+  // RESET STATE FOR THE READ SIDE
+  // Falls at the edge at which the write pointer takes its reset code and rises one edge after the reset
+  // ends. The read side takes it as an asynchronous reset, so that it never reads the pointer's jump.
+  always_ff @(posedge write_clk) begin
+    write_running <= write_rst_n;
   end
 
   // OVERFLOW

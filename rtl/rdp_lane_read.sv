@@ -10,6 +10,7 @@ module rdp_lane_read
   input  logic [POINTER_BITS-1:0] write_gray,         // lane clock
   input  logic                    overflow_toggle,    // lane clock
   input  logic                    lane_rst_sync_n,    // lane clock
+  input  logic                    pointer_rst_n,      // lane clock, asynchronous reset of the pointer's reader
   input  logic [BURST_BITS-1:0]   read_entry_data,    // lane clock, qualified by the write pointer
   input  logic [DMI_BITS-1:0]     read_entry_dmi,     // lane clock, qualified by the write pointer
   output logic [POINTER_BITS-1:0] read_gray,
@@ -36,6 +37,8 @@ module rdp_lane_read
   logic                    overflow_sync;
   logic                    overflow_seen;
   logic                    lane_out_of_reset;
+  logic                    pointer_live;
+  logic                    pointer_down;
   logic                    lane_ready;
   logic                    flushing;
   logic                    pop_accepted;
@@ -70,7 +73,27 @@ module rdp_lane_read
     .q(lane_out_of_reset)
   );
 
-  assign lane_in_reset = ~lane_out_of_reset;
+  // A lane reset moves the write pointer to its first code, and the pointer's synchronizer can show that
+  // jump, or a mix of the two codes, as written bursts. pointer_rst_n falls at the lane edge of the jump,
+  // and this reset state is asserted by it asynchronously, so it stops the read side before the jump can
+  // pass the two synchronizer flops, and is released through two flops. While it is asserted, burst status
+  // and arrivals are held at 0. A flop that samples its assertion takes either 0 or what it would have taken
+  // without the reset, which only describes bursts written before it.
+  rdp_reset_sync u_pointer_reset_sync (
+    .clk(clk),
+    .rst_n(pointer_rst_n),
+    .scan_mode(1'b0),
+    .rst_sync_n(pointer_live)
+  );
+
+  // It is asserted for at least two edges, so a register always shows it to the channel, also for a lane
+  // reset too short for the level synchronizer above. A lane reset while the lane clock stops shows through
+  // that synchronizer alone.
+  always_ff @(posedge clk) begin
+    pointer_down <= ~pointer_live;
+  end
+
+  assign lane_in_reset = ~lane_out_of_reset | pointer_down;
 
   // POP CONTROL
   assign flushing = flush | ~rst_n;
@@ -108,9 +131,9 @@ module rdp_lane_read
 
   // BURST STATUS
   // burst_avail is compared with the pointer after this cycle's pop. A compare with the old
-  // pointer would let a lone burst be popped twice.
+  // pointer would let a lone burst be popped twice. A pop already decided completes with its data.
   always_ff @(posedge clk) begin
-    if (flushing) begin
+    if (flushing | ~pointer_live) begin
       burst_avail <= 1'b0;
     end else if (pop_accepted) begin
       burst_avail <= (write_sync != read_gray_plus);
@@ -121,7 +144,7 @@ module rdp_lane_read
 
   always_ff @(posedge clk) begin
     write_seen <= write_sync;
-    burst_arrived <= (write_sync != write_seen);
+    burst_arrived <= (write_sync != write_seen) & pointer_live;
   end
 
   // OVERFLOW
@@ -130,9 +153,9 @@ module rdp_lane_read
   // read pointer then jumps, and the write side can see a stale or mixed code and drop a burst
   // that the read side drops anyway.
   always_ff @(posedge clk) begin
-    lane_ready <= lane_out_of_reset;
+    lane_ready <= lane_out_of_reset & pointer_live;
     overflow_seen <= overflow_sync;
-    overflow <= (overflow_sync ^ overflow_seen) & lane_out_of_reset & lane_ready & ~flushing;
+    overflow <= (overflow_sync ^ overflow_seen) & lane_out_of_reset & pointer_live & lane_ready & ~flushing;
   end
 
   // READ REGISTER

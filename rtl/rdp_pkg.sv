@@ -35,5 +35,6 @@ package rdp_pkg;
   localparam int WINDOW_DEPTH = 16;                  // halves due soon, in due order, from the next to pop
   localparam int WINDOW_INDEX_BITS = 4;
   localparam int WINDOW_LEAD = 6;                    // a half joins the window this many cycles before it is due
+  localparam int OVERDUE_AGE = 64;                   // a half this many cycles past its due cycle is marked overdue
 
 endpackage

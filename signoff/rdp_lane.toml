@@ -91,6 +91,12 @@ from = ["u_lane_reset_sync.second_stage"]
 reason = "synchronized lane reset, passed into the core clock as a level for lane_in_reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_buffer.write_running"]
+modes = ["func"]
+reason = "falls at the lane edge at which a lane reset moves the write pointer, and resets the read side's rdp_reset_sync on the core clock asynchronously, so that the pointer's jump is never read as bursts"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_buffer.g_entry*"]
 reason = "buffer entries, read only after the synchronized write pointer shows them written"

@@ -232,53 +232,6 @@ module rdp_deskew
     assign window_mode[entry] = stored_mode;
   end
 
-  // OVERDUE HALVES
-  // The window is in due order, so the halves that are OVERDUE_AGE or more cycles past due are the first
-  // overdue_count from the head. The half after them is checked in every cycle and joins them once it is
-  // that old. It is never older than that by more than a few cycles, so its modulo compare is in range. A
-  // half added already overdue is the youngest, so every half in the window is then overdue.
-  logic [WINDOW_INDEX_BITS:0]    overdue_count;
-  logic [WINDOW_INDEX_BITS:0]    overdue_after;
-  logic [WINDOW_INDEX_BITS:0]    overdue_count_next;
-  logic [WINDOW_INDEX_BITS-1:0]  boundary;
-  logic [DUE_BITS-1:0]           boundary_due;
-  logic [DUE_BITS-1:0]           boundary_mark;    // now minus OVERDUE_AGE
-  logic [DUE_BITS-1:0]           boundary_late;    // cycles the boundary half is past OVERDUE_AGE
-  logic                          boundary_overdue;
-
-  assign boundary = window_head + overdue_count[WINDOW_INDEX_BITS-1:0];
-
-  always_comb begin
-    boundary_due = '0;
-    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
-      boundary_due = boundary_due | (window_due[entry] & {DUE_BITS{boundary == WINDOW_INDEX_BITS'(entry)}});
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    boundary_mark <= now + DUE_BITS'(1) - DUE_BITS'(OVERDUE_AGE);
-  end
-
-  assign boundary_late = boundary_mark - boundary_due;
-  assign boundary_overdue = (overdue_count < window_count) & ~boundary_late[DUE_BITS-1];
-  assign overdue_after = overdue_count + (WINDOW_INDEX_BITS + 1)'(boundary_overdue);
-
-  always_comb begin
-    if (append & candidate_overdue)
-      overdue_count_next = window_count_next;
-    else if (any_pop & (overdue_after != '0))
-      overdue_count_next = overdue_after - (WINDOW_INDEX_BITS + 1)'(1);
-    else
-      overdue_count_next = overdue_after;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      overdue_count <= '0;
-    else
-      overdue_count <= overdue_count_next;
-  end
-
   // HEAD HALF
   logic                          head_odd;
   logic [DUE_BITS-1:0]           head_due;
@@ -287,6 +240,7 @@ module rdp_deskew
   logic [DUE_BITS-1:0]           pop_start;        // now plus one minus the larger lane offset
   logic signed [DUE_BITS-1:0]    head_slack;
   logic                          head_reached;
+  logic [WINDOW_INDEX_BITS:0]    overdue_count;    // halves from the head OVERDUE_AGE or more past due
 
   always_comb begin
     head_odd = 1'b0;
@@ -365,6 +319,52 @@ module rdp_deskew
         pop_even <= pop_even + READ_COUNT_BITS'(1);
       odd_popped <= odd_popped_next;
     end
+  end
+
+  // OVERDUE HALVES
+  // The window is in due order, so the halves that are OVERDUE_AGE or more cycles past due are the first
+  // overdue_count from the head. The half after them is checked in every cycle and joins them once it is
+  // that old. It is never older than that by more than a few cycles, so its modulo compare is in range. A
+  // half added already overdue is the youngest, so every half in the window is then overdue.
+  logic [WINDOW_INDEX_BITS:0]    overdue_after;
+  logic [WINDOW_INDEX_BITS:0]    overdue_count_next;
+  logic [WINDOW_INDEX_BITS-1:0]  boundary;
+  logic [DUE_BITS-1:0]           boundary_due;
+  logic [DUE_BITS-1:0]           boundary_mark;    // now minus OVERDUE_AGE
+  logic [DUE_BITS-1:0]           boundary_late;    // cycles the boundary half is past OVERDUE_AGE
+  logic                          boundary_overdue;
+
+  assign boundary = window_head + overdue_count[WINDOW_INDEX_BITS-1:0];
+
+  always_comb begin
+    boundary_due = '0;
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      boundary_due = boundary_due | (window_due[entry] & {DUE_BITS{boundary == WINDOW_INDEX_BITS'(entry)}});
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    boundary_mark <= now + DUE_BITS'(1) - DUE_BITS'(OVERDUE_AGE);
+  end
+
+  assign boundary_late = boundary_mark - boundary_due;
+  assign boundary_overdue = (overdue_count < window_count) & ~boundary_late[DUE_BITS-1];
+  assign overdue_after = overdue_count + (WINDOW_INDEX_BITS + 1)'(boundary_overdue);
+
+  always_comb begin
+    if (append & candidate_overdue)
+      overdue_count_next = window_count_next;
+    else if (any_pop & (overdue_after != '0))
+      overdue_count_next = overdue_after - (WINDOW_INDEX_BITS + 1)'(1);
+    else
+      overdue_count_next = overdue_after;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      overdue_count <= '0;
+    else
+      overdue_count <= overdue_count_next;
   end
 
   // DRAIN AND QUIET PERIOD

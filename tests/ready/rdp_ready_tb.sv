@@ -372,8 +372,8 @@ module rdp_ready_tb;
   logic [31:0]  expect_lane_sticky = '0;
 
   // LANE ARRANGEMENT
-  // Each lane is delayed by its phase plus whole cycles of skew. The drivers read their phase once at time zero, so the
-  // arrangement is fixed where the variables are declared. random_ready draws phases and up to three cycles of skew within
+  // Each lane is delayed by its phase plus whole cycles of skew. The arrangement is fixed where the variables are declared,
+  // so the drivers read each phase at time zero and keep it. random_ready draws phases and up to three cycles of skew within
   // a channel from the seed, the other runs keep the workload's arrangement.
   typedef int lane_values_t [LANES];
 

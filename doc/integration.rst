@@ -170,9 +170,11 @@ The clock may stop at any other time, during any reset too. A core or cfg reset 
 Resets
 ------
 
-Every reset is active low and asynchronous. It is asserted asynchronously and released inside the block through two-flop
-synchronizers in each clock that uses it, so the SoC needs no timing on its release. ``scan_mode`` holds every synchronizer's output
-inactive.
+Every reset is active low and asynchronous, and each is released inside the block through a two-flop synchronizer in its own
+clock, so the SoC needs no timing on its release. ``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously. ``lane_rst_n`` is
+asserted asynchronously on the lane side of each partition and reaches ``core_clk`` as a level through a two-flop synchronizer for
+the channels. On the core side only the read side's pointer reset state in each partition is asserted asynchronously.
+``scan_mode`` holds every synchronizer's output inactive. ``Q`` below is the quiet period of *Kangra-RDP interface*, Errors and drain.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +187,13 @@ inactive.
      - north, beside ``core_clk``
      - ``core_clk``, once at the top, then one register stage to every core-domain register, in five copies (one for each channel
        with its two partitions, one for the status counters)
-     - reads in flight are dropped with no return, and ``riC_ready`` stays low for 149 cycles after release
+     - reads in flight are dropped with no return, and ``riC_ready`` stays low for ``Q`` cycles after release
    * - ``lane_rst_n``
      - east
-     - ``lane_rclk`` and ``core_clk`` in each partition
-     - every scheduled half returns with ``rrC_err``, and ``riC_ready`` is low on every channel until 149 cycles after release
+     - ``lane_rclk`` in each partition, and ``core_clk`` as a level in each partition
+     - ``riC_ready`` is low on every channel from the fourth ``core_clk`` edge after ``lane_rst_n`` falls (the third when a lane
+       clock's first edge after the fall comes before the first ``core_clk`` edge) until ``Q`` cycles after the lanes leave reset,
+       and every scheduled half returns with ``rrC_err``
    * - ``cfg_rst_n``
      - east, north end of the register port
      - ``cfg_clk``
@@ -262,7 +266,7 @@ analysis, and give every port its budget:
      - 375 ps in, against ``lane_rclkN`` at the port, minimum 0
      - the same against ``scan_lane_clk``
    * - ``riC_*``, ``rrC_*``
-     - 470 ps in (``rrC_ready`` 600 ps from release 1.1), 515 ps out, against ``core_clk``'s mean arrival
+     - 470 ps in (``rrC_ready`` 600 ps), 515 ps out, against ``core_clk``'s mean arrival
      - the same against ``scan_clk``
    * - ``axi_*``
      - 845 ps in and out, against ``cfg_clk``'s mean arrival

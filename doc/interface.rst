@@ -38,9 +38,15 @@ Clocks and resets
    * - ``scan_clk``
      - 5.0 ns
      - shift only
-   * - ``core_rst_n``, ``cfg_rst_n``, ``lane_rst_n``
+   * - ``core_rst_n``, ``cfg_rst_n``
      - asynchronous
-     - active low; asserted asynchronously, released inside the block through two-flop synchronizers in each clock that uses them
+     - active low, asserted asynchronously and released through a two-flop synchronizer in ``core_clk`` and ``cfg_clk``
+   * - ``lane_rst_n``
+     - asynchronous
+     - active low, asserted asynchronously and released through a two-flop synchronizer in each ``lane_rclk``. It reaches
+       ``core_clk`` as a level through a two-flop synchronizer for the channels, and only the read side's pointer reset state in
+       each partition is asserted asynchronously. ``riC_ready`` is 0 from the fourth ``core_clk`` edge after ``lane_rst_n``
+       falls, or the third when a lane clock's first edge after the fall comes before the first ``core_clk`` edge
 
 The ``lane_rclk`` of a lane may stop, because it is divided from the read strobe. The PHY must give at least these rising edges,
 and the block needs no others:
@@ -198,7 +204,13 @@ the half's own burst in the second, would be taken by that half. A lane carries 
 counted two cycles apart, and this needs an extra burst and a late synchronizer resolution together.
 
 With ``CHECK_ENABLE`` of the channel at 0 (training) the check reports nothing, and a lost or extra burst is not found. Offsets are
-still measured.
+still measured. A half is popped once both lanes have a burst for it, so after a lost burst every later burst of that lane goes
+with the half before its own. The last half of the stream then waits for a burst until the channel drains (a lane reset, an
+overflow or an order error), which returns it with ``rrC_err``, or until a core reset, which drops it.
+
+The channel keeps the halves due soon, in due order, in a deskew window of 16 halves. A half is in the deskew window from cycle
+``D - 5`` at the earliest. A burst counted while no half in the deskew window waits for it is not measured, and ``LANE_STATUS``
+keeps its value.
 
 Read-return port
 ----------------
@@ -281,10 +293,10 @@ A channel drains on an arrival error or overflow of either of its lanes, or on a
 Then the channel returns to normal operation with the same settings. Each error adds 1 to its counter and sets its sticky bit.
 An overflow is a burst that arrives at a full elastic buffer; it is dropped.
 
-The quiet period is ``Q = 127 + 4 + MAX_OFFSET + 6 = 149`` cycles: the largest latency, odd-half offset and arrival offset that
-the registers can hold, and a margin for reads accepted in the two cycles before ``riC_ready`` falls. It is a constant, because the
-reads that it must cover may have been accepted with a copy of the settings that a cfg reset, a core reset or a later register write
-has since replaced. It covers every burst of every read accepted before it started.
+The quiet period is ``Q = 127 + 4 + MAX_OFFSET + 6`` cycles, 149 at ``EB_DEPTH`` 12 and 141 at 8: the largest latency, odd-half
+offset and arrival offset that the registers can hold, and a margin for reads accepted in the two cycles before ``riC_ready`` falls.
+It is a constant, because the reads that it must cover may have been accepted with a copy of the settings that a cfg reset, a core
+reset or a later register write has since replaced. It covers every burst of every read accepted before it started.
 
 The largest offset, ``MAX_OFFSET = 2 * EB_DEPTH - 12`` (12 at the design's ``EB_DEPTH`` of 12), keeps the elastic buffer from
 overflowing at full rate when the two lanes of a channel arrive that far apart. A write above it stores ``MAX_OFFSET``.
@@ -315,23 +327,26 @@ Each reset alone does this to traffic in flight:
      - effect
    * - ``core_rst_n``
      - Queues, buffers, counters and status are cleared and reads in flight are dropped with no return. ``rrC_valid`` and
-       ``riC_ready`` are 0 during the reset. After release the lanes' data is dropped and ``riC_ready`` stays 0 for the quiet period
-       ``Q``, because the PHY still delivers bursts of the dropped reads. The lane side is not reset and keeps its pairing. The
-       registers on ``cfg_clk`` keep their values, so a channel that is still enabled takes its copy again after ``Q``.
+       ``riC_ready`` are 0 during the reset. They are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls. A read
+       accepted, or a transfer taken, at the first two edges belongs to the traffic that the reset drops. After release the lanes'
+       data is dropped and ``riC_ready`` stays 0 for the quiet period ``Q``, because the PHY still delivers bursts of the dropped
+       reads. The lane side is not reset and keeps its pairing. The registers on ``cfg_clk`` keep their values, so a channel that
+       is still enabled takes its copy again after ``Q``.
    * - ``lane_rst_n``
-     - The lane side of every partition is reset (pointers, pairing, overflow). ``riC_ready`` is 0 on every channel while any lane
-       is in reset and for ``Q`` after the last one leaves it. Every scheduled half is returned with ``rrC_err``, as in a drain but
-       without counting an error, and lane data is dropped. Halves already popped return with their data. Each lane then starts at
-       a rising edge of ``phyN_valid``.
+     - The lane side of every partition is reset (pointers, pairing, overflow). ``riC_ready`` is 0 on every channel from the
+       fourth ``core_clk`` edge after ``lane_rst_n`` falls, or the third when a lane clock's first edge after the fall comes
+       before the first ``core_clk`` edge. It stays 0 while any lane is in reset and for ``Q`` after the last one leaves it.
+       Every scheduled half is returned with ``rrC_err``, as in a drain but without counting an error, and lane data is dropped.
+       Reads accepted up to that edge are scheduled and returned with ``rrC_err``, like every scheduled half. Halves already
+       popped return with their data. Each lane then starts at a rising edge of ``phyN_valid``.
    * - ``cfg_rst_n``
      - The register block resets: every setting and enable is 0 and the AXI port accepts nothing. Reads in flight finish with their
        copied settings. ``riC_ready`` stays 0 until software enables the channel again. Counters and status are core-domain state
        and keep their values.
 
 No port accepts a transfer while the logic behind it is in reset. A read offered in the first cycle after any reset ends is not
-accepted, because ``riC_ready`` is still 0 (core and lane: quiet period; cfg: no enable). An AXI request in the first ``cfg_clk``
-cycle after ``cfg_rst_n`` is released, and after the reset synchronizer has released the block (two ``cfg_clk`` edges), is accepted
-normally.
+accepted, because ``riC_ready`` is still 0 (core and lane: quiet period; cfg: no enable). The AXI ready signals rise at the third
+``cfg_clk`` edge after ``cfg_rst_n`` rises, so a request offered in the first cycle after the release is taken at the fourth edge.
 
 Register port
 -------------
@@ -342,16 +357,18 @@ AXI4-Lite slave on ``cfg_clk``, 12-bit address, 32-bit data, timed with 845 ps i
 ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``.
 
 - One write and one read are handled at a time. Address and data of a write may come in either order or together. The write takes
-  effect when both have been taken, and ``axi_bvalid`` follows. The read takes effect when its address is taken, and ``axi_rvalid``
-  follows.
+  effect when both have been taken. ``axi_bvalid`` is 1 from the edge at which the write takes effect. The read takes effect when
+  its address is taken, and ``axi_rvalid`` follows.
 - A read and a write of the same register that take effect in the same cycle: the read returns the value from before the write.
 - The low two address bits are ignored. ``axi_awprot`` and ``axi_arprot`` are ignored.
-- Bytes whose ``axi_wstrb`` bit is 0 are not written.
+- Bytes whose ``axi_wstrb`` bit is 0 are not written. A write to a counter clears it whatever its ``axi_wstrb``, 0 included.
 - An address outside the map returns SLVERR (``2'b10``) and reads as 0. Every other access returns OKAY. A write to a read-only
   register is ignored.
 
 Register map
 ~~~~~~~~~~~~
+
+Access is RO (read only), RW (read and write), W1C (a bit written with 1 is cleared) or WC (cleared by any write, not by a read).
 
 .. list-table::
    :header-rows: 1
@@ -395,30 +412,37 @@ Register map
        [15:8] syndrome of the last burst with a nonzero syndrome
    * - 0x080 + 4l
      - ``CORRECTED_COUNT0`` to ``7``
-     - RC
+     - WC
      - [15:0] corrected bursts
    * - 0x0A0 + 4l
      - ``UNCORRECTABLE_COUNT0`` to ``7``
-     - RC
+     - WC
      - [15:0] uncorrectable bursts
    * - 0x0C0 + 4l
      - ``OVERFLOW_COUNT0`` to ``7``
-     - RC
+     - WC
      - [15:0] dropped bursts
    * - 0x0E0 + 4l
      - ``ARRIVAL_COUNT0`` to ``7``
-     - RC
+     - WC
      - [15:0] arrival errors
    * - 0x100 + 4c
      - ``ORDER_COUNT0`` to ``3``
-     - RC
+     - WC
      - [15:0] order errors
 
-RW registers reset to 0 with ``cfg_rst_n``. Counters (RC) stop at 0xFFFF, and a write of any value with any strobe clears one.
-A clear takes effect at the ``cfg_clk`` edge at which its write does. An event counted at that edge, or in the ``cfg_clk``
-cycle that follows, is kept, so the counter reads 1 (or 2) afterwards and no event is lost. A W1C bit whose event occurs in that
-window stays 1. Counters, sticky bits and lane status reset with ``core_rst_n``.
-Register reads of core-domain state see it at the ``cfg_clk`` edge at which the read takes effect.
+RW registers reset to 0 with ``cfg_rst_n``. Counters stop at 0xFFFF. A clear takes effect at the ``cfg_clk`` edge at which its
+write does. An event counted at that edge, or in the ``cfg_clk`` cycle that follows, is kept, so the counter reads 1 (or 2)
+afterwards and no event is lost. A W1C bit whose event occurs in that window stays 1. Counters, sticky bits and lane status reset
+with ``core_rst_n``.
+
+Register reads of core-domain state see it at the ``cfg_clk`` edge at which the read takes effect. A read shows an order error
+from the fifth ``core_clk`` edge after the offending read is accepted, an arrival error from the fourth edge after the cycle in
+which it is found (``D + OFFSET + 1`` for a missing burst, the counting cycle for an early or extra one), an overflow from the
+third edge after the cycle in which the dropped burst would have been counted, and the ECC counts, sticky bits and syndrome of a
+half from the sixth edge after its pop, the edge after which ``rrC_valid`` can first offer it. Each sticky bit shows its event at
+the same edge as its counter. A read shows a burst's measured offset from the fourth ``core_clk`` edge after the cycle in which
+the burst is counted.
 
 Test ports
 ----------
@@ -444,6 +468,8 @@ Resources that requests share
      - counter reads 1
    * - W1C clear and event in one cycle
      - the bit stays set
+   * - clear or W1C write against ``cfg_rst_n``
+     - a clear or W1C write that has taken effect acts even if ``cfg_rst_n`` falls right after it
    * - set-point change against reads in flight
      - each read keeps the set point it was accepted with
    * - register write against a channel in use

@@ -109,11 +109,31 @@ pop, which takes about 200 ps off the pop's path from the port. So ``out_data`` 
 and the flags ``out_corrected`` and ``out_uncorrectable`` are 1 only together with ``out_valid``.
 
 The read side also reports each new burst that the synchronized write pointer shows (``burst_arrived``) for the channel's arrival check,
-the lane side's reset state synchronized into the core clock (``lane_in_reset``), and overflows.
+the lane's reset state (``lane_in_reset``, Lane reset) and overflows.
 
 To drop data, the read side does not reset anything on the lane side. While ``flush`` is high or the core reset is active, the read
 pointer follows the synchronized write pointer every cycle. A core reset therefore needs no lane clock edge, and the lane keeps its
 pairing.
+
+Lane reset
+~~~~~~~~~~
+
+A lane reset moves the write pointer to its first code. The read side must never take that jump for bursts, whatever the pointer's
+synchronizer flops resolve to, and a synchronized copy of the reset could resolve a cycle later than the pointer bits. The read
+side is therefore stopped by a reset state that is asserted asynchronously at the lane edge of the jump:
+
+- ``write_running`` in ``rdp_lane_buffer`` samples ``lane_rst_sync_n`` on the lane clock. It falls at the lane edge at which the
+  write pointer takes its reset code and rises one lane edge after the synchronized reset is released.
+- In ``rdp_lane_read`` it asserts ``u_pointer_reset_sync`` (an ``rdp_reset_sync`` on ``core_clk``) asynchronously, and the
+  release goes through two flops. While its output ``pointer_live`` is low, ``burst_avail`` and ``burst_arrived`` are held at 0
+  and overflow is masked. A flop that samples the assertion takes 0 or what it would have taken without it, which describes only
+  bursts written before the jump. A pop already decided (``burst_avail`` was 1) completes with its data, because the read pointer
+  and the read register are not held.
+- ``lane_in_reset`` is the OR of the two-flop level synchronizer of ``lane_rst_sync_n`` (``u_lane_reset_sync``) and a register
+  (``pointer_down``) of the inverted ``pointer_live``. The register shows a lane reset of any length to the channel, since the
+  reset state lasts at least two edges. A reset while the lane clock is stopped moves no pointer and shows through the level
+  synchronizer.
+- In scan mode ``write_running | scan_mode`` drives the reset pin, so shift data in ``write_running`` never resets the read side.
 
 DMI decode
 ~~~~~~~~~~
@@ -135,6 +155,11 @@ from a 9-bit cycle counter (compared modulo 512), is checked against the order r
 with its tag, due cycles, DMI mode and buffer slot. Set-point values come from the channel's copy of the registers, so a read keeps what
 it was accepted with.
 
+In training a half can wait for its burst without limit, and a due cycle compared modulo 512 would then seem to lie ahead again. A
+read is therefore marked overdue (``overdue_queued``) from the cycle in which its even half is ``OVERDUE_AGE + 4`` cycles past due
+(``OVERDUE_AGE`` is 64), so both its halves are then at least 64 cycles past due. The mark is found by an equal compare, which
+every read meets because it enters the queue before its due cycle.
+
 The order check compares the new due cycles with those of the previous read and with the odd half of the read before it. Those are
 the only scheduled halves that a legal read can come near, because evens and odds are each in order. A due cycle that has passed is
 dropped from the comparison. ``riC_ready`` is registered, and it counts the two reads in the issue pipeline and a read taken in the
@@ -147,10 +172,10 @@ is counted.
 Deskew control
 ~~~~~~~~~~~~~~
 
-Halves enter a window of 16 in due order, six cycles before their due cycle. The window is shared by the pop and by both lanes'
-arrival checks. A lane's burst counts in the cycle in which ``burst_arrived`` is 1 and goes to the oldest half in the window that has
-none. A burst whose half has not entered the window yet is early. Bursts are not counted while ``flush`` is high, in the cycle after it
-falls, or while any lane is in reset.
+Halves are added to a window of 16 in due order once they are due within six cycles (``WINDOW_LEAD``). The window is shared by the
+pop and by both lanes' arrival checks. A lane's burst counts in the cycle in which ``burst_arrived`` is 1 and goes to the oldest
+half in the window that has none. A burst whose half has not entered the window yet is early. Bursts are not counted while ``flush``
+is high, in the cycle after it falls, or while any lane is in reset.
 
 With the arrival check on, a half is popped in the first cycle at or after ``D + max(OFFSET)`` in which both lanes show
 ``burst_avail``, and never in two cycles in a row. With the check off, it is popped once both lanes show ``burst_avail`` and it is in
@@ -158,16 +183,29 @@ the window. The pop is decided from the lanes' registered ``burst_avail`` and on
 round trip from the partition's register and back into its read register fits in one cycle. An error found for a later half does not
 stop the pop of the head in that cycle, and a popped half returns its data.
 
-The measured offset of a burst is its counting cycle minus the due cycle of its half, held at -32 and 31, and it is reported one cycle
-after the count, whether the check is on or off.
+The measured offset of a burst is its counting cycle minus the due cycle of its half, held at -32 and 31, whether the check is on
+or off.
+
+A half 64 or more cycles past due (``OVERDUE_AGE``) is overdue in the window too. The window is in due order, so its overdue
+halves are the first ``overdue_count`` from the head:
+
+- The half after them is checked every cycle and joins them once it is that old. A half added already overdue makes every half in
+  the window overdue.
+- An overdue half joins the window as soon as there is room, without the due compare.
+- The arrival check treats an overdue half as late, neither early nor in its window. A burst counted for it measures 31, and with
+  the check on the burst is unexpected and a half without one is missing.
+- The pop's ``head_reached`` holds while the head is overdue.
+
+A half that is not overdue is less than 70 cycles past due, well within the range of the modulo compare.
 
 Drain
 ~~~~~
 
-A drain starts in the cycle after the error. ``flush`` is high, no half is popped and ``riC_ready`` is low. It lasts 149 cycles from the
-last trigger (a lane reset triggers it in every cycle while it lasts) and until every scheduled half has gone to the return port. Those
-halves go one per cycle as they enter the window, with ``rrC_err`` and zero data. An overflow drains the channel, and the lane's
-overflow counter counts it. During a core reset ``flush`` is high, and the quiet period starts at the release.
+A drain starts in the cycle after the error. ``flush`` is high, no half is popped and ``riC_ready`` is low. It lasts the quiet
+period ``Q`` (*Kangra-RDP interface*, Errors and drain) from the last trigger (a lane reset triggers it in every cycle while it
+lasts) and until every scheduled half has gone to the return port. Those halves go one per cycle as they enter the window, with
+``rrC_err`` and zero data. An overflow drains the channel, and the lane's overflow counter counts it. During a core reset ``flush``
+is high, and the quiet period starts at the release.
 
 Enable and copy
 ~~~~~~~~~~~~~~~
@@ -192,51 +230,45 @@ registered-ready output stage of two registers of the same width:
   a register.
 - The skid entry holds one more transfer. With its data, tag, beat, error bit and valid bit it is 140 flops a channel.
 - The channel sends a transfer in every cycle in which it holds a half and the skid entry is empty. The send depends on registered
-  state alone, so ``half_done``, the dispatch of the next half and the SRAM enables no longer see ``rrC_ready``.
+  state alone, so ``half_done``, the dispatch of the next half and the SRAM enables do not see ``rrC_ready``.
 - The port register is free when it is empty or its transfer is taken at this edge. A free port register loads the skid entry if
   that is full, and otherwise the transfer sent in this cycle. A transfer sent while the port register is held goes into the skid
   entry.
 - ``rrC_ready`` reaches only the load selects of the port register, the skid's valid bit and the handshake register
   (``read_returned``).
 
-The port data register and the skid data register each sit behind a clock gate. Neither gate's enable sees ``rrC_ready``: a gate's
-enable is checked at the gate's own clock pin, which is about 210 ps ahead of the registers' mean arrival on the large-gate branch,
-and from 600 ps of input delay no enable path fits (-129 ps at SS on the first ECO trial). The port data gate therefore opens
-whenever a transfer could load (skid entry full or a half held), and the skid data gate on every sent transfer, since the skid's
-contents count only while its valid bit is set, and nothing is sent then. Every port register bit selects with ``rrC_ready`` last,
-between the value it takes when its transfer is taken (the skid entry if full, else the sent transfer) and the value it takes when
-``rrC_ready`` is low (its own value while it holds a transfer, else the same offer). That select is one library ``AO22`` gate a bit
-(``rdp_late_select``), fed by ``rrC_ready`` and its inverse, so that ``rrC_ready`` passes its input buffers, a buffer tree and one
-gate. Left to itself, synthesis merged ``rrC_ready`` with ``rr_valid`` and the send into four gates ahead of each register, which
-missed the budget by 40 to 95 ps at SS in the ECO trials. The skid valid bit and the handshake register take ``rrC_ready`` through
-the same gate. The macro's output holds a half until its second transfer is
-in the port register or the skid entry.
+The port data register and the skid data register each sit behind a clock gate. Neither gate's enable sees ``rrC_ready``, because
+a gate's enable is checked at the gate's own clock pin, about 210 ps ahead of the registers' mean arrival on the large-gate branch,
+and from 600 ps of input delay no enable path fits. The port data gate therefore opens whenever a transfer could load (skid entry
+full or a half held), and the skid data gate on every sent transfer, since the skid's contents count only while its valid bit is
+set, and nothing is sent then. Every port register bit selects with ``rrC_ready`` last, between the value it takes when its
+transfer is taken (the skid entry if full, else the sent transfer) and the value it takes when ``rrC_ready`` is low (its own value
+while it holds a transfer, else the same offer). That select is one library ``AO22`` gate a bit (``rdp_late_select``), fed by
+``rrC_ready`` and its inverse, so that ``rrC_ready`` passes its input buffers, a buffer tree and one gate. Left to itself,
+synthesis merges ``rrC_ready`` with ``rr_valid`` and the send into four gates ahead of each register, which does not fit the
+budget. The skid valid bit and the handshake register take ``rrC_ready`` through the same gate. The macro's output holds a half
+until its second transfer is in the port register or the skid entry.
 
 The handshake of a read's last transfer (beat 3) is registered before the buffer counts it in ``reads_done``, so a slot is freed one
-cycle after that handshake, and ``riC_ready`` may rise one cycle later than in release 1.0. This only makes ``riC_ready`` more
-conservative.
+cycle after that handshake. ``riC_ready`` can therefore rise a cycle after the buffer has room, which is safe.
 
-With ``rrC_ready`` held at 1 the skid entry stays empty, and every transfer takes the same path into the port register as in
-release 1.0. Throughput and the pin-to-port latency (at most 14 cycles, Throughput and latency) therefore do not change. From the
-pop to ``rrC_valid`` takes 6 cycles. ``rrC_err`` is also set on a half when either lane's ``out_valid`` was low in its write
-cycle, which never happens in correct operation.
+With ``rrC_ready`` held at 1 the skid entry stays empty and every transfer goes straight into the port register, so the port keeps
+its full rate and the pin-to-port latency of Throughput and latency. From the pop to ``rrC_valid`` takes 6 cycles. ``rrC_err`` is
+also set on a half when either lane's ``out_valid`` was low in its write cycle, which never happens in correct operation.
 
 Read-return ready budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.1 on, ``rrC_ready`` arrives 600 ps after the mean ``core_clk`` arrival at the top's registers (it was 470 ps). The
-functional constraints carry it, and so do the shift constraints, which copy the functional port budgets. Every other port budget is
-unchanged.
+``rrC_ready`` arrives 600 ps after the mean ``core_clk`` arrival at the top's registers, while the other read-issue and read-return
+inputs have 470 ps. The functional constraints carry it, and so do the shift constraints, which copy the functional port budgets.
+The minimum input delay is 0 ps in both modes.
 
-Release 1.0 could not meet 600 ps. Its port advanced on ``advance = ~rr_valid | rr_ready``, which made ``half_done``. That allowed
-the next dispatch in the read buffer, which drove the SRAM chip enables, the address select and the release counters. The
-handshake of beat 3 (``read_returned``) also counted ``reads_done`` in the same cycle. In run 021 the port had +58.0 ps at SS
-against 470 ps, which is about -72 ps at 600 ps, and the worst setup path at TT already ran from ``rr2_ready`` to the odd SRAM's
-chip enable.
-
-In release 1.1 the path from ``rrC_ready`` ends at the load selects of the port register, the skid's valid bit and the handshake
-register, which are placed beside their channel's read-return pins. The 938 ps period less 600 ps of input delay
-and 28 ps of setup uncertainty leaves about 310 ps for it. The minimum input delay stays 0 ps in both modes.
+The 938 ps period less 600 ps of input delay and 28 ps of setup uncertainty leaves about 310 ps inside the block. That covers the
+input buffers, a buffer tree and one gate, but not the channel side. A port that advanced on ``~rr_valid | rr_ready`` would drive
+``half_done``, the next dispatch in the read buffer, the SRAM chip enables, the address select and the release counters, and a
+handshake counted straight into ``reads_done`` would reach the slot count. The path from ``rrC_ready`` therefore ends at the load
+selects of the port register, the skid's valid bit and the handshake register, which are placed beside their channel's read-return
+pins.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -245,13 +277,12 @@ The AXI4-Lite slave runs on ``cfg_clk``. It holds the set-point table, the lane 
 counters and status directly, because ``cfg_clk`` is synchronous to ``core_clk`` at half its rate and these paths are timed like any
 other.
 
-- A write takes effect at the edge that takes the later of its address and data, and ``axi_bvalid`` follows at the next edge. The
-  write ready signals stay low from then until the response is taken. A read takes effect at its address handshake, and ``axi_arready``
-  stays low while ``axi_rvalid`` is high.
-- While ``cfg_rst_n`` is active every ready is 0. They rise at the first ``cfg_clk`` edge after the reset synchronizer releases, so a
-  request offered in the first cycle after release is taken at the second edge.
+- A write takes effect at the edge that takes the later of its address and data. The write ready signals stay low from then until
+  the response is taken. A read takes effect at its address handshake, and ``axi_arready`` stays low while ``axi_rvalid`` is high.
+- While ``cfg_rst_n`` is active every ready is 0. The ready outputs are gated by the reset synchronizer's output, which asserts at
+  once, so no transfer is taken at the first edge of a reset. The first access after the release is given in *Kangra-RDP interface*, Resets.
 - A clear or W1C write makes a strobe one ``cfg_clk`` cycle long. The core side acts on its rising edge, once.
-- Lane events are registered once before the counters, so counters, sticky bits and lane status lag the lanes by one core cycle.
+- Lane and channel events come from across the die and are registered once before the counters, sticky bits and lane status.
 - The OR of the eight lanes' ``lane_in_reset`` is registered once and drives every channel and ``STATUS[12]``.
 
 Sizes and limits
@@ -260,7 +291,7 @@ Sizes and limits
 Cell counts and buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first syntheses at the slow corner, with scan flops not yet swapped in, gave:
+Synthesis at the slow corner, before the scan flops are swapped in, gives (run 027):
 
 .. list-table::
    :header-rows: 1
@@ -268,33 +299,24 @@ The first syntheses at the slow corner, with scan flops not yet swapped in, gave
    * - level
      - planned cells
      - synthesized cells
-     - flops
-     - area
    * - ``rdp_lane`` (``EB_DEPTH`` 12)
      - 19,000
-     - 5,271 (4,999 logic cells, 272 buffers and ties)
-     - 2,383
-     - 1,029 um2
+     - 5,284
    * - ``rdp_top``, own logic
      - 17,000
-     - 35,272
-     -
-     -
+     - 41,274
 
 ``EB_DEPTH`` moves the partition's size most, by 144 flops and a 144-bit column of the read mux per entry. At its largest
-allowed value, 12, the partition is still about a quarter of its planned size, so we keep 12, which is also the planned depth. The
-plan's figure assumed far more logic per flop than ASAP7 needs for a buffer of flops, a mux and an XOR tree. The top is about twice
-its estimate, mostly in the four channels (about 5,500 cells each, with 64 tags, the queue and the window of halves) and the 40
-event counters with their read mux. Neither level is padded or cut. The planned sizes are corrected to about 5,300 cells for the
-partition and 35,000 for the top's own logic, so the whole block is about 78,000 synthesized cells rather than 169,000. Routed
-and repaired by both post-route ECO rounds (run 014), with clock trees, repair buffers and taps, the top holds 42,174 standard
-cells and each partition 6,597, 94,950 in all. The sign-off limits
-keep their planned figures (38,000 and 34,000), which only bound the synthesized netlist from above.
+allowed value, 12, the partition is still far below its planned size, so we keep 12, which is also the planned depth. The
+plan's figure assumed far more logic per flop than ASAP7 needs for a buffer of flops, a mux and an XOR tree. The top is well above
+its estimate, mostly in the four channels (64 tags, the queue, the window of halves and the return port) and the 40 event counters
+with their read mux. Neither level is padded or cut. The whole block is 83,546 synthesized cells (eight partitions and the top, run 027) rather than the planned
+169,000. The sign-off limits keep their planned figures (38,000 cells for the partition and 34,000 for the top), which only bound
+the synthesized netlist from above, since sign-off allows 1.5 times the limit (51,000 on the top).
 
-Release 1.1 adds 564 flops to the top, 141 a channel (the 140 of the skid entry and the handshake register), one clock gate a
-channel for the skid data, and for each port register bit the offer, the held value and one ``AO22`` gate that selects between
-them by ``rrC_ready``. The patched top synthesizes to 39,324 cells with 8,329 flops and 396 clock gates, against 35,188, 7,765
-and 392 for release 1.0, inside the 51,000 that sign-off allows on the top's locked limit of 34,000 (1.5 times).
+The return port's registered-ready stage takes 141 flops a channel (the 140 of the skid entry and the handshake register), one clock
+gate a channel for the skid data, and for each port register bit the offer, the held value and one ``AO22`` gate that selects
+between them by ``rrC_ready``.
 
 Arrival offset range
 ~~~~~~~~~~~~~~~~~~~~
@@ -324,8 +346,10 @@ Clocks and resets
   with.
 - Each ``lane_rclk`` enters on the south edge under its partition and is muxed with ``scan_clk`` inside. Insertion is at most 350 ps and
   skew 80 ps within the partition. The capture registers take an early branch.
-- Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock. The core reset is
-  synchronized once at the top and sent to every core-domain register through one register stage, so all leave reset in the same cycle.
+- Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock, ``lane_rst_n`` in each
+  ``lane_rclk``. ``lane_rst_n`` reaches ``core_clk`` as a level through a two-flop synchronizer in each partition, beside the read
+  side's pointer reset state (Lane reset). The core reset is synchronized once at the top and sent to every core-domain register
+  through one register stage, so all leave reset in the same cycle.
   That stage has five copies, each fed from the synchronizer: one for each channel, which serves the channel's top logic and its two
   partitions, and one for the status counters. Each is placed with its loads, so that no one register drives the whole die. Synthesis
   would merge the copies as equivalent registers; the flow holds them apart. Reason: in the routed tops of runs 013 and 014 the worst
@@ -339,9 +363,9 @@ These follow from the design and are not tested as faults:
 
 - An extra burst that enters a gap-free stream is found only at the next gap, as the interface specification states. No check that
   relies on arrival timing can do better at full rate.
-- The lane side masks overflow pulses during a lane reset and until one cycle after it, and while the read side is flushing or in core
-  reset, because a jump of the read pointer can make the write side see a stale code. An overflow whose pulse arrives while the channel
-  flushes is not counted. The channel drops that data anyway.
+- The partition masks overflow pulses while the read side sees the lane in reset (either reset state) and one cycle after, and while
+  the read side is flushing or in core reset, because a jump of the read pointer can make the write side see a stale code. An
+  overflow whose pulse arrives while the channel flushes is not counted. The channel drops that data anyway.
 - If ``lane_rclk`` stops for the whole of a lane reset, the write side's synchronized read pointer can be stale for about six lane edges
   after the release. A burst written in that time is taken for a write to a full buffer and dropped if the old write index was exactly
   ``EB_DEPTH`` (one case in 24). The channel is in its quiet period then and drops lane data anyway.
@@ -351,42 +375,5 @@ These follow from the design and are not tested as faults:
 RTL freeze
 ----------
 
-The RTL was frozen at commit 8151e96. The partition was taken from it to a routed database and a full sign-off run that passes, the
-top through its clock trees and global route, and coverage reached 100% of lines and branches at both levels. Commit e1d6eaf changed
-``rdp_top.sv`` alone, for the reason its message gives: the worst setup paths of the routed tops of runs 013 and 014 (-42.3 and
--28.0 ps at SS) started at the one register after the core reset synchronizer, which then fed every core register of the die, and
-that stage now has five copies (Clocks and resets). The partition's RTL did not change, so the partition was not rebuilt. A later
-change to ``rtl/`` must give its reason in the commit message: a report line, a review finding or a failing test.
-
-Release 1.1
------------
-
-Release 1.1 changes the return port for the later ``rrC_ready`` (Read data buffer and return port, Read-return ready budget) and is
-built as an ECO on the routed top of release 1.0. The RTL and scripts of release 1.0 stay as they are, so ``make`` still builds its
-databases. The changed RTL, both modes' constraints of the top, the documents, the channel model and the tests are a patch in
-``eco/`` that make applies to a copy, and every later step reads the patched constraints.
-
-- The partitions, the SRAMs, the ``core_clk`` trunk and the outline do not move, and the partition is not rebuilt.
-- The patched top is synthesized from the copy, and every register, gate, macro input or port whose cone reaches the return
-  ports' registers or ``rrC_ready`` is compared with release 1.0's synthesis. The read buffer's dispatch, release counters, half
-  registers and SRAM enables keep their routed cells: they read the port only through ``advance = ~rr_valid | rr_ready``, which
-  becomes ``~skid_valid``, so each of their gate inputs on ``rrC_ready`` moves to the skid flop's inverted output and each on
-  ``rr_valid``'s inverted output to a tie low. Every other changed cone (the port registers, the skid entry, the handshake register
-  and ``reads_done``) takes the cells of the patched synthesis that the routed top lacks, placed beside the cells they connect to,
-  and a routed net that computes the same (by structure, or by equal values in a random simulation) is reused. Registers keep
-  their names, so the return port's flops stay where they are and only their inputs change. Gates left without loads are removed,
-  and the edited netlist is compared with the patched synthesis at every register, clock gate, macro input and output by random
-  simulation before anything else runs.
-- New nets with many loads, above all the port's free signal that selects every port register bit, get buffer trees of their
-  own.
-- The new flops are swapped to scan flops by the release's swap script and stitched into the nearest chain of the top. Every chain
-  stays under 1,000 flops.
-- The new registers get clock leaves of their own, built like the release tree's leaves: the skid gate beside the port data gate on
-  its branch, one ``BUFx12`` for each 16 skid data registers, and one ``BUFx12`` on the ungated branch for the skid's control
-  registers and the handshake register. The existing leaves take no more load, because the worst of them is at 53.05 ps of the
-  60 ps clock slew limit at TT.
-- The changed nets are routed again with the trunk held, and the release's post-route ECO round repairs what is left in both modes,
-  on the patched constraints.
-
-Release 1.1 is signed off with its own configuration: the locked limits, a frozen table against the routed top of release 1.0, the
-patched constraints, and an entry of its own that times ``rr*_ready`` at 600 ps in both modes.
+The RTL was frozen at commit 8151e96. A later change to ``rtl/`` must give its reason in the commit message (a report line, a
+review finding or a failing test), and ``make signoff`` lays out both levels again from the changed sources.

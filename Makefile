@@ -113,9 +113,11 @@ lane-views: lane-final
 		$(call lane_view,slow) && $(call lane_view,fast) && $(call lane_view,typical))
 
 # Sign-off's thread count changes no result, so make signoff can give the partition's run fewer threads.
+# LANE_SIGNOFF_ARGS takes --record, or --only while working.
 SIGNOFF_THREADS ?= $(NUM_CORES)
+LANE_SIGNOFF_ARGS ?=
 lane-signoff: lane-final
-	signoff run signoff/rdp_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_lane
+	signoff run signoff/rdp_lane.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_lane $(LANE_SIGNOFF_ARGS)
 
 # GRAY POINTERS
 # Every pointer bit at SS and FF, from the routed database and its extracted parasitics. The second

@@ -2,19 +2,19 @@ name,figure,value
 rdp_lane,bench_burst_latency_cycles,10
 rdp_lane,bench_cycles,1736
 rdp_lane,bench_read_bits_per_cycle,512
-rdp_lane,cell_area_um2,1360.62
-rdp_lane,core_area_um2,1760.33
-rdp_lane,die_area_um2,1950.39
-rdp_lane,excepted_endpoints,633
+rdp_lane,cell_area_um2,1362.08
+rdp_lane,core_area_um2,1769.31
+rdp_lane,die_area_um2,1951.73
+rdp_lane,excepted_endpoints,637
 rdp_lane,exceptions,24
-rdp_lane,hold_slack_ns,0.002703
+rdp_lane,hold_slack_ns,0.006946
 rdp_lane,max_delays_ns,0.75
 rdp_lane,period_ns,0.938
-rdp_lane,power_mw,2.94053
-rdp_lane,setup_slack_ns,0.065111
-rdp_lane,synth_cells,5271
-rdp_lane,timed_endpoints,9842
-rdp_lane,wire_length_um,38326.3
+rdp_lane,power_mw,2.95191
+rdp_lane,setup_slack_ns,0.079791
+rdp_lane,synth_cells,5284
+rdp_lane,timed_endpoints,9853
+rdp_lane,wire_length_um,38073.8
 rdp_top,bench_burst_latency_cycles,10
 rdp_top,bench_cycles,1736
 rdp_top,bench_read_bits_per_cycle,512

@@ -25,3 +25,9 @@ ci-top:
 # Outside CI: each model takes a minute or two.
 model:
 	model/murphi/run.sh
+
+# CHANNEL UNIT BENCH
+# Outside CI: one channel with its return port on the kit's cell models.
+.PHONY: channel
+channel:
+	FLOW_HOME=$(FLOW_HOME) tests/channel/run.sh

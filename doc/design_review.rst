@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan alone (findings R1 to R10), and again later in
-the same way (cases S1 to S4). The release 1.1 change, which gives ``rrC_ready`` 600 ps of input delay, was reviewed in the same
-way against the released design (cases L1 to L4), and all four concern how the ECO is built and checked. Two more faults (L5
-and L6) showed in the first ECO trials on the routed top: the planned port data gate cannot meet 600 ps, and the release's repair
-round misjudges the port with both corners loaded. Each finding below was worked through the plan step by step, and the plan was changed where it failed. The last column
-names the test or run that covers the finding. Where that test or run does not exist yet or does not pass, the entry says so.
+the same way (cases S1 to S4). The change that gives ``rrC_ready`` 600 ps of input delay was reviewed against the released
+design as an ECO of its routed top (cases L1 to L4), and five more faults (L5 to L9) showed in the ECO's trials. The ECO did not
+close timing, and the change is now in the sources, so both levels are laid out from them (run 027). L1, L2, L7, L8 and L9 are
+faults of the ECO's edit and do not arise in that layout, and their checks now run on it. Two faults of the RTL (D1 and D2) were
+found after release 1.0 by directed tests of lane resets and of late bursts in training. The last column names the test or run
+that covers the finding. Where that test or run does not exist yet or does not pass, the entry says so.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,8 @@ names the test or run that covers the finding. Where that test or run does not e
      - The ECO keeps the return port's released flops, which keep their names, so no chain is cut. The new flops are swapped to scan
        flops by the release's swap script and stitched into the chain of the nearest released flop, each chain under 1,000 flops.
        The scan nets that change are among the frozen table's listed cells, and shift hold is repaired on the result.
-     - ``make r11-scan-check`` on the top after the ECO and sign-off's shift timing (not run yet); the stitch itself in run 024
+     - the ECO's stitch in run 024; in run 027 the top's flops are swapped and stitched by the flow, and ``make scan-check``
+       and sign-off's shift timing judge the chains
    * - L2
      - Hung on the existing clock leaves (about 16 registers per BUFx12, the worst at 53.05 ps of the 60 ps slew limit at TT), the
        roughly 141 new registers of a channel triple the leaves' load. A BUFx24, or one more BUFx16f, still leaves them above 60 ps,
@@ -133,8 +135,8 @@ names the test or run that covers the finding. Where that test or run does not e
      - The new registers get leaves of their own: the skid gate beside the port data gate on its branch with one BUFx12 for each 16
        skid data registers, and one BUFx12 for the 13 ungated registers beside the leaf of the channel's port valid register, trimmed
        by the release's delay buffers to the port registers' mean arrival. Slew, port skew and skew are checked before routing.
-     - sign-off's clock checks and ``make r11-clocks`` on the top after the ECO (not run yet); the trim on the placement estimate
-       in run 024
+     - the ECO's trim on the placement estimate in run 024; in run 027 the clock tree is built with the new registers, and
+       sign-off's clock checks and ``make top-clocks`` judge it
    * - L3
      - With no constraints in the patch, the ECO round, flat timing and the views time ``rrC_ready`` at 470 ps. Hold repair on that
        port, which has the tightest hold of the top (+1.2 ps in shift at the fast corner, run 021), can then add delay against
@@ -142,14 +144,15 @@ names the test or run that covers the finding. Where that test or run does not e
      - medium
      - Both modes' constraints of the top are patched to 600 ps and read by the ECO round, flat timing, the views and sign-off. The
        ECO's sign-off configuration adds its own entry for ``rr*_ready``, ``input_ns = [0.0, 0.600]``, in both modes.
-     - sign-off with that entry on release 1.0's top (run 023); sign-off and flat timing of the ECO'd top (not run yet)
+     - sign-off with that entry on release 1.0's top (run 023); in run 027 both modes' constraints of the top carry 600 ps, and
+       ``signoff/rdp_top.toml`` has the entry
    * - L4
      - In the cycle of the beat-3 handshake, the Murphi channel model frees the slot, updates ``riC_ready`` and releases the next
        half. ``make model`` would therefore keep passing on a channel that is no longer the one built.
      - low
      - The channel model gains the skid entry and the one-cycle lag of the slot at its present size, and must still finish within
        five minutes. Every counterexample becomes a test.
-     - ``make r11-model``: 113,166 states in 13 s, no counterexample
+     - ``make model``: 113,166 states in 14 s, no counterexample
    * - L5
      - The plan keeps the port data register behind a clock gate enabled by its load, which reads ``rrC_ready``. A gate's enable is
        checked at the gate's own clock pin, which sits about 210 ps ahead of the registers' mean arrival on the large-gate branch, and
@@ -160,28 +163,29 @@ names the test or run that covers the finding. Where that test or run does not e
        through a select, and the skid data gate opens on every sent transfer. Each port register bit selects with ``rrC_ready``
        last, in one library ``AO22`` gate (``rdp_late_select``), between the value it takes when its transfer is taken and the
        value it takes when ``rrC_ready`` is low.
-     - the ECO round's own timing in run 024; sign-off of the ECO'd top (not run yet)
+     - the ECO round's own timing in run 024; sign-off's port budgets in run 027
    * - L6
      - The release's post-route round repairs the functional mode with SS and FF loaded together. The SDC's reference register for
        the port budgets is then the one nearest the mean arrival at both corners, which sat 111 ps after the mean at SS, so the round
        judged the 600 ps port 111 ps too harshly at SS and added a hold buffer on ``rr2_ready`` at FF.
      - medium
      - The release 1.1 round repairs each corner alone (``func_slow``, ``func_fast``, and setup at SS), as sign-off times them.
-     - the ECO round's logs in run 024; sign-off's port budgets on the ECO'd top (not run yet)
+     - the ECO round's logs in run 024; the post-route round of run 027 repairs each corner alone, and sign-off's port budgets
+       judge it
    * - L7
      - The ECO's sweep of gates left without loads also takes the clock tree's dummy loads (``clkload*``, 307 cells), which have
        no load by design. Their leaf nets then count as changed and are routed again: trial 6 of run 025 came out with a register
        clock at 240.6 ps of slew at TT (60 ps allowed) and hold misses at FF in the same register group.
      - medium
      - The sweep keeps every cell with an input on a clock net, so 242 gates go and the released tree stays as it was.
-     - the edit's log and the frozen table of trial 6 in run 025; sign-off's clock checks on the routed top (not run yet)
+     - the edit's log and the frozen table of trial 6 in run 025; does not arise in run 027, which has no ECO edit
    * - L8
      - Each new flop takes the scan enable net of its nearest released flop, up to 141 more loads on a net. Both modes hold
        ``scan_en`` constant, so the round's slew repair never sees those nets: sign-off read 612.9 ps of slew at SS on them in
        trial 6 of run 025 (320 ps allowed).
      - high
      - The edit gives every scan enable net with more new loads than a tree group a tree of its own (34 nets, 196 buffers).
-     - sign-off's slew check on the routed top (not run yet)
+     - does not arise in run 027, which builds every scan enable tree in the flow; sign-off's slew check judges it
    * - L9
      - The inverse of ``rrC_ready`` for the late selects' B1 pins came from one inverter on the ready tree with a tree of its own,
        two trees in series; the registers of the ungated leaf, which share the ready, sat 52 ps after the port registers' mean at
@@ -190,4 +194,25 @@ names the test or run that covers the finding. Where that test or run does not e
      - high
      - Each ready tree group drives an inverter of its own (64 a top); the ungated leaf hangs on the port data gate's clock net,
        trimmed to the mean of all the channel's port registers.
-     - the round's own timing of trial 9 in run 025 (setup +1.4 ps at SS, hold +15.0 ps at FF); sign-off (not run yet)
+     - the round's own timing of trial 9 in run 025 (setup +1.4 ps at SS, hold +15.0 ps at FF); in run 027 the flow builds the
+       ready trees, and sign-off's port budgets judge them
+   * - D1
+     - A lane reset moves the write pointer to its first code at the next lane edge. The read side took that change of the
+       synchronized pointer as bursts, since its reset state came through a synchronizer of its own and two more registers before
+       it stopped a pop. A half waiting for the reset lane's burst then left with ``rrC_err`` 0 and the bytes of an older burst
+       (a lane reset between the two handovers of a burst, most lane phases; a lane reset while a half waits for a lost burst in
+       training, every phase).
+     - high
+     - The write side's ``write_running`` falls at the edge of the pointer's reset and asynchronously asserts the read side's
+       pointer reset state, which holds burst status, arrivals and overflow at 0 until two edges after the reset. ``lane_in_reset``
+       also shows that state, so a reset of any length drains the channel.
+     - bench runs of the lane reset at stepped lane phases and of a lane reset under a waiting half in training (fail before the
+       repair, pass after it)
+   * - D2
+     - Due cycles are compared modulo 512. In training a half can wait for its burst without limit, so a burst 256 or more cycles
+       late measured -32 in ``LANE_STATUS``, and a half waiting behind a full window could seem due in the future.
+     - medium
+     - A read is marked overdue once its even half is 68 cycles past due, and the window counts its overdue halves from the head.
+       An overdue half joins the window without a compare and measures 31.
+     - bench run of bursts 5 to 700 cycles late in training with ``LANE_STATUS`` read after each, and of halves waiting behind a
+       full window (fail before the repair, pass after it)

@@ -212,6 +212,35 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# CFG_CLK ALIGNMENT
+# The paths between cfg_clk and core_clk are inside the block, where the SoC's timing cannot see them. An
+# early cfg_clk edge at the ports uses up the cfg_clk to core_clk hold and core_clk to cfg_clk setup slacks,
+# a late one the other two, so their worst values bound the alignment that the integration notes ask for.
+if {$mode eq "func"} {
+  section "CFG_CLK ALIGNMENT"
+  set pair_slacks {}
+  foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+    foreach {check side} {setup max hold min} {
+      set found [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $found]} {
+        miss "no $check path from $from to $to"
+        continue
+      }
+      set end [lindex $found 0]
+      set slack [expr {[$end slack] * 1e12}]
+      dict set pair_slacks $from.$check $slack
+      say [format "  %s from %s to %s: worst %.1f ps at %s" $check $from $to $slack \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  if {[dict size $pair_slacks] == 4} {
+    set early [expr {min([dict get $pair_slacks cfg_clk.hold], [dict get $pair_slacks core_clk.setup])}]
+    set late [expr {min([dict get $pair_slacks cfg_clk.setup], [dict get $pair_slacks core_clk.hold])}]
+    say [format "  cfg_clk edge at the ports: up to %.1f ps before and %.1f ps after its core_clk edge" $early $late]
+  }
+}
+
 # The clock trees and pointer crossings are judged in the functional mode only.
 if {$mode ne "func"} {
   finish

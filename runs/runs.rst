@@ -247,3 +247,13 @@ Runs
      - not read (trial 12 first round)
      - 197 after trial 12's first round's twenty-third detailed-route pass (still routing)
      - 53,407.6 (die, unchanged)
+   * - 027
+     - both
+     - sign-off, both levels laid out from the sources with ``rrC_ready`` at 600 ps and the lane reset and overdue repairs;
+       partition SIGNOFF PASS, top SIGNOFF FAIL on slack and clocks; record in ``027_new_layout.rst``
+     - -9.2 (top, func, SS, sign-off); +79.8 (partition)
+     - -39.8 (top, 10 endpoints)
+     - -0.6 (top, shift, WC); +6.9 (partition)
+     - 0 (top global route)
+     - 0 (top, after the post-route round)
+     - 53,408 (top die); 1,951.7 (partition die)

@@ -6,19 +6,20 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-![Routed top after its post-route ECO round (run 021): eight lane partitions along the south edge, eight SRAMs above them](runs/021_top.png)
+**The sources carry the `rrC_ready` change and two RTL repairs, and their layout is not signed off yet.** Release 1.0
+(commit e6174f4) gives SIGNOFF PASS for `rdp_lane` and `rdp_top` in both modes at every corner, with every project check
+passing, also with `signoff run --release` (runs 021 and 022). Since then the input delay of `rrC_ready` moved to 600 ps, which
+release 1.0's top misses by 72.0 ps at SS (run 023), so the return port became a registered-ready stage with one skid entry.
+That change was first carried to release 1.0's routed top as an ECO (runs 024 to 026), which did not close timing. Two RTL
+faults were then found: a lane reset could let a half pop a stale elastic-buffer entry with `rrC_err` 0, and `LANE_STATUS` read
+-32 for a burst 256 or more cycles late in training. Both are repaired in the sources, which also hold the return port change,
+and both levels were laid out again from them (run 027, `runs/027_new_layout.rst`). The partition passes sign-off. The top
+misses it by small margins (Open items).
 
-**Release 1.0 is signed off; release 1.1 is being built.** Release 1.0 (commit e6174f4) gives SIGNOFF PASS for `rdp_lane` and
-`rdp_top` in both modes at every corner, with every project check passing, also with `signoff run --release` (runs 021 and 022,
-`make signoff-r10`). Release 1.1 moves the input delay of `rrC_ready` to 600 ps. Release 1.0's top misses that by 72.0 ps at SS
-(run 023), so the return port becomes a registered-ready stage with one skid entry, carried to the routed top as an ECO
-(`eco/`, see Using it). The ECO's edit, its check against the patched synthesis, its repair sessions and its route run; its
-first routed top failed sign-off on timing, slew and two spacing errors (run 025); run 026 found how the repair rounds misjudged their own work and changed them for it; timing closure is the open item below. *Kangra-RDP release notes* describes release 1.0: its commit, the verdict of each
-level and mode, the views delivered and the known limits.
+![Routed top of run 027: eight lane partitions along the south edge, eight SRAMs above them](runs/027_top.png)
 
-The figures below are release 1.0's, from run 021, and run 022 repeated every one of them: `make signoff-r10`'s sequence from a
-clean checkout of the release commit e6174f4 with an empty `build/`, 2 h 7 min, SIGNOFF PASS at both levels and every own check
-passing. Earlier runs are named where a figure is theirs.
+The targets table below holds release 1.0's figures from run 021, which run 022 repeated from a clean checkout in 2 h 7 min.
+Run 027's figures follow it.
 
 ## Targets
 
@@ -26,7 +27,7 @@ passing. Earlier runs are named where a figure is theirs.
 |---|---|---|---|
 | read throughput | 512 bits per core cycle | 512 | bench `workload` (RTL), sign-off run 021 |
 | burst latency, pin to port | at most 14 core cycles | 13 worst (`arrival`), 10 in the workload (RTL, ideal clocks) | every bench run |
-| no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass | pass | bench `skew` seeds 1 and 2 |
+| no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass | not shown by release 1.0: its bench ran at fixed phases (see Run 027) | bench `skew` seeds 1 and 2 |
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 100% and 85%; partition 93.3% and 100% by the top bench | `signoff --only mutants`, in CI; sign-off run 021 |
 | partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +65.1 ps (func, SS), hold +2.7 ps (shift, FF); PASS with `--release` | run 021 (the same figures since run 007) |
@@ -46,9 +47,27 @@ passing. Earlier runs are named where a figure is theirs.
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck`, run 021 |
 | cells | 19,000 partition, 17,000 top (estimates) | 5,271 and 35,188 at synthesis; 6,597 and 41,282 standard cells routed (without fillers and tap cells) | run 021; the specification, Sizes and limits |
 
+### Run 027
+
+Both levels laid out from the current sources, with `rrC_ready` at 600 ps.
+
+| check | result (run 027) |
+|---|---|
+| partition sign-off, both modes, SS, TT and FF | PASS: setup +79.8 ps (func, SS), hold +6.9 ps; 5,284 cells, die 1,951.7 um2 |
+| top sign-off, both modes, SS, TT and FF | FAIL on slack and clocks, 27 checks pass (bench, gate simulation, coverage, mutants, equivalence, crossings, LVS, DRC, IR drop, power among them) |
+| top setup | -9.2 ps at SS (func), 10 of 20,094 endpoints, `u_channel1.u_deskew` arrival check into the quiet counter; `axi_*` inputs -6.0 ps |
+| top hold | -0.6 ps in shift at WC (`rr3_ready` into `u_channel3.u_return_port.rr_data[2]`), functional hold met |
+| register clock slew at TT | 68.6 ps at 3 of 8,485 register clock pins (60 allowed) |
+| top clock report, scan shift simulation, four-state check | CLOCK REPORT PASSED; SCAN PASS, 36 chains; XCHECK PASS |
+| flat timing | functional: the setup misses above; shift: stops on the flat shift constraints, which do not know the partition's new reset flops |
+| cells | 41,274 at the top's synthesis (sign-off counts 41,258), 89.6 mW, die 53,408 um2 |
+| no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass: bench `skew` seeds 1 and 2 on the RTL (every lane's phase drawn from the seed) and on the netlists (sign-off's gate simulation) |
+
 ### Port budgets
 
-The worst functional slack at each port group, from sign-off's timing tables of run 021 (`make integration-ports`). A port group's
+The worst functional slack at each port group, from sign-off's timing tables of run 021 (`make integration-ports`), release 1.0
+with `rrC_ready` at 470 ps. Run 027 reads `rrC_ready` +20.2 ps setup at SS and +12.8 ps hold at FF against 600 ps, and `axi_*`
+inputs -6.0 ps at SS. A port group's
 input figure is the worst endpoint whose worst path starts at one of its ports, and its output figure the worst of its ports.
 
 | ports | budget | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
@@ -70,26 +89,16 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   for lock, design, bench, mutants and coverage at both levels; the partition's flow through placement with the project's
   floorplan and constraint checks and their expected-failure cases; and `signoff run --early` on the placed partition and the
   synthesized top.
-- `make signoff` builds release 1.1 from a clean checkout: both levels of release 1.0 to GDS (the top on the routed partition's
-  views), the release 1.1 ECO on that top, then the full `signoff run` of the partition and of the ECO'd top
-  (`signoff/rdp_top_eco.toml`) and the project's own checks on the ECO'd top: the partition's Gray pointer report
-  (`make lane-gray`), the top's clock report (`make r11-clocks`), flat timing of the whole hierarchy (`make r11-flat-timing`), the
-  scan shift simulation (`make r11-scan-check`) and the four-state reset check (`make r11-xcheck`). It takes hours and runs
-  outside CI. `make signoff-r10` is release 1.0's own sequence on its routed top (`top-signoff`, `top-clocks`, `flat-timing`,
-  `scan-check`, `xcheck`). Each own check has a target that must see it fail on a bad input (`lane-gray-fails`,
-  `top-clocks-fails`, `flat-timing-fails`, `scan-check-fails`, `xcheck-fails`, `r11-check-patch-fails`).
-- Release 1.1 is a patch of the released sources (`eco/release_1_1.patch`: RTL, both modes' SDC of the top, specification,
-  interface, review, Murphi channel model, tests) that `make r11-src` applies to a copy in `build/r11/src`; the released files
-  stay as they are, so every release 1.0 target still builds release 1.0. `make r11-synth` synthesizes the copy,
-  `make r11-edit` patches release 1.0's final routed database (`eco/flow/patch_netlist.py` finds the changed cones,
-  `eco/flow/edit.tcl` edits, places, swaps and stitches the new flops and builds their clock leaves, `eco/flow/check_patch.py`
-  compares the edited netlist with the patched synthesis by random simulation), and `make r11-eco` runs the release's
-  post-route round from the copy, on the patched constraints, twice: into the flow variant `r11`, then on sign-off's extraction
-  of that into `r11b`, the final one. `make r11-before` times release 1.0's
-  top on the patched constraints; `make r11-function` runs lock, design, bench, mutants and coverage on the copy (in CI);
-  `make r11-model` and `make r11-channel` run the copy's Murphi models and channel unit bench; `make r11-views`,
-  `r11-views-check` and `r11-integration` write release 1.1's views and the integration tables; `make r11-frozen` writes the
-  sign-off's `[frozen]` table from the two final layouts.
+- `make signoff` builds both levels from a clean checkout to GDS (the top on the routed partition's views), then runs the full
+  `signoff run` of the partition and of the top and the project's own checks on the routed top: the partition's Gray pointer
+  report (`make lane-gray`), the top's clock report (`make top-clocks`), flat timing of the whole hierarchy (`make flat-timing`),
+  the scan shift simulation (`make scan-check`) and the four-state reset check (`make xcheck`). It takes hours and runs outside
+  CI. Each own check has a target that must see it fail on a bad input (`lane-gray-fails`, `top-clocks-fails`,
+  `flat-timing-fails`, `scan-check-fails`, `xcheck-fails`). `make channel` runs the channel unit bench and `make model` the
+  Murphi models, both outside CI.
+- `eco/` holds the ECO that carried the `rrC_ready` change to release 1.0's routed top (runs 024 to 026). That change is now
+  in the sources and both levels are laid out from them, so the ECO is no longer built and CI does not run it. Its patch,
+  scripts and `eco/r11.mk` run at commit bb7caff, where the patch still applies to the sources.
 - Stage targets of each level: `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff`, and
   `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-signoff`. A stage reruns only when the
   content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`), one round by default
@@ -128,38 +137,23 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 ## Open items
 
-Release 1.1 (the ECO for `rrC_ready` at 600 ps), as far as it has run:
+Open after run 027:
 
-- Done: the patch (`eco/release_1_1.patch`) with the registered-ready return port, both modes' SDC at 600 ps, specification,
-  interface, the review rows L1 to L6, the Murphi channel model (`make r11-model`: 113,166 states in 13 s, no counterexample)
-  and the ready bench of seven runs; lock, design, bench, mutants (96.7% of all, 85.0% in control logic, by the design's own bench)
-  and coverage (100% of lines and branches) pass on the patched copy, in CI too; the four-state check and the channel unit bench
-  pass on it (the bench, mutants and coverage figures from the copy of commit 43221b8). Release 1.0's top timed on the new
-  constraints misses by 72.0 ps at SS (run 023).
-- Done in runs 024 and 025 (trials 1 to 9, `runs/024_r11_eco_trials.rst`, `runs/025_r11_eco_trials.rst`): the ECO's edit of
-  release 1.0's final routed top, which keeps the read buffer's routed logic with `rr_ready` and `rr_valid` substituted, adds the
-  patched synthesis's 3,697 cells (564 flops, four clock gates), removes the 242 gates left without loads (the clock tree's dummy
-  loads stay), gives the new flops' scan enable nets and the late selects' inverse of `rrC_ready` trees of their own, hangs the
-  new registers' clock leaves beside the port data gate, and passes the comparison with the patched synthesis at 12,122 endpoints
-  over 4,096 random cycles (`eco/flow/check_patch.py`, which fails on release 1.0's netlist). Padded by a site on each side while
-  legalized, the new cells route: trial 6's global route ended without overflow and its detailed route reached 0 violations.
-- Open: timing closure of the routed ECO. Trial 6's routed top failed sign-off (own folder; run 025): setup -120.7 ps at SS, hold
-  -57.1 ps at FF, 481 pins over the slew limit, a register clock slew of 240.6 ps at TT, a port register 51.7 ps from the port
-  registers' mean (46.9 allowed) and two M3 corner-to-corner spacings beside the trunk tap net; lock, design, bench, coverage,
-  mutants, gate simulation, equivalence, RTL, structure, crossings, LVS, power and IR drop passed. Trials 7 to 9 fix what that
-  showed, and `make r11-final` runs a second round on sign-off's extraction of the first (its call in `eco/r11.mk` had never
-  started it until commit a24c0ae; run 026). Trial 9's routed first round read -138.5 ps at SS on sign-off's extraction.
-  Run 026 found why the rounds misjudge themselves: a repair that resizes a cell judges that cell's nets on placement estimates,
-  and the same database read 121.9 ps worse once its parasitics were loaded again (trial 9's second round). The round now
-  reloads sign-off's extraction after each repair and repairs again (three passes), takes surplus hold buffers off the
-  `rrC_ready` ports (trial 12), and in its second round builds each port's fanout again from its placed loads (trial 13). On
-  trial 9's first round, the second round's sessions then read +18.2 ps at SS after the setup session and, in an own OpenSTA
-  script, -0.4 ps at SS (one endpoint) and +10.9 ps of hold at FF after the last hold session, before any route (separate
-  work folder, run 026). Trial 12's first round was in its detailed route (197 violations after 23 passes) when this was written; trial 13's second round on it
-  had not run. Still
-  to come on a routed, passing top: the frozen table (`make r11-frozen`), sign-off with and without `--release`, the own checks,
-  the views and integration tables of release 1.1, its README tables and release notes, and a clean-checkout `make signoff` of
-  the release 1.1 commit.
+- Top sign-off: setup -9.2 ps at SS on 10 endpoints (the arrival check's target into the quiet counter of channel 1, a path
+  that the overdue repair lengthened, and `u_regs.axi_rdata` from the `axi_*` inputs at -6.0 ps), shift hold -0.6 ps at WC on
+  `rr3_ready`, and three register clocks at 68.6 ps of slew at TT. The post-route round's own timing read +6.6 ps at SS after
+  its setup session, on estimates for the nets it changed. Next: a second post-route round on sign-off's extraction
+  (`TOP_ECO_ROUNDS=eco2`), then sign-off with and without `--release`.
+- Flat timing in shift stops on `constraints/rdp_flat_shift.sdc`, which expects every register it names to be a scan flop and
+  now meets the partition's pointer reset synchronizer (two flops with asynchronous reset, left out of scan).
+- The `cfg_clk` alignment figures that the integration notes and the interface must give come from the signed-off top. Flat
+  timing of run 027 lets `cfg_clk` come up to 27.7 ps before and 144.6 ps after its `core_clk` edge at SS, and 16.8 ps and
+  90.1 ps at FF (the worst of the `cfg_clk` to `core_clk` hold and `core_clk` to `cfg_clk` setup slacks, and of the other two);
+  they go into the documents once the top is signed off.
+- Mutants: the overdue mark of the issue queue stuck at 0 survives the design's own bench at the top (control logic 80.0%, bar
+  70%); the lane reset and late-burst tests are an extra bench (`tests/lane_reset`), which that score does not count.
+- Views, integration tables and release notes of the new layout, and a clean-checkout `make signoff`, are not done.
+- `eco/` holds the ECO of runs 024 to 026, outside the build and CI; it runs at commit bb7caff.
 
 `signoff/pending` lists what is open, each with its best figure and cause; it holds no row, since both levels of release 1.0
 pass. Closed in run 021, and what still deserves attention:
@@ -185,10 +179,11 @@ pass. Closed in run 021, and what still deserves attention:
 
 Known weaknesses, also in the specification's Known limits and the testbench notes:
 
-- The testbench's lane drivers read their clock phase once, at time zero, and the bench sets its random phases later, so every
-  run of the released bench uses the fixed phases of 61 + 113 * lane ps: the `skew` runs vary whole-cycle skew between the lanes
-  but not the per-lane phase that the requirements ask for. The testbench is locked; release 1.1's ready bench sets its phases
-  where they are declared and checks each lane's first edge.
+- The testbench's check that every lane edge falls at its phase compares with the same variable that drives the clock, so it
+  catches a driver that ignores a phase but not a run that sets a wrong one. A phase set while a lane runs stretches one low time
+  by up to two periods; the runs set phases only while the lanes are idle.
+- A flop that samples the assertion of a partition's pointer reset state (asserted asynchronously) can go metastable; either
+  value it resolves to is safe, and the resolution time is a full cycle.
 
 - An extra burst inside a gap-free stream is found only at the next gap, and an overflow during a flush is not counted.
 - The synchronized read pointer can be stale for about six lane edges after a lane reset with a stopped lane clock.

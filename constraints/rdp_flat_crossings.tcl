@@ -76,7 +76,9 @@ proc flat_d_pins {registers} {
 # In shift both trees carry scan_clk, so these bounds lie inside one clock, and they end on D pins only:
 # every scan input keeps its hold check. Proof that no D path needs one in shift: the shift SDC holds
 # scan_en at 1, and every register that these bounds end on is a scan flop (the partition's only other
-# registers are its lane reset synchronizer's two stages, on the lane tree, which are sources here), and
+# registers are its lane reset synchronizer's two stages, on the lane tree, which are sources here, and the
+# two stages of its pointer reset synchronizer on the core tree, whose reset scan_mode holds inactive and whose D
+# inputs are a constant and the first stage, so no crossing ends on them), and
 # a scan flop with scan_en at 1 takes SI, never D. The scan shift simulation (make scan-check) holds
 # scan_en high and compares every chain's output bit by bit, so a flop that took D in shift fails it.
 # flat_d_pins stops on any endpoint that is not a scan flop.
@@ -107,7 +109,13 @@ proc flat_crossings {instance mode lane_clock core_clock} {
   } else {
     set to_write_sync [flat_d_pins $write_pointer_sync]
     set to_read_sync [flat_d_pins $read_pointer_sync]
-    set to_core [flat_d_pins $core]
+    set core_scan {}
+    foreach register $core {
+      if {![string match $instance/*u_pointer_reset_sync.* [get_full_name $register]]} {
+        lappend core_scan $register
+      }
+    }
+    set to_core [flat_d_pins $core_scan]
     set_max_delay 750 -ignore_clock_latency -from $lane -to $to_write_sync
     set_false_path -hold -from $lane -to $to_write_sync
     set_max_delay 750 -ignore_clock_latency -from $core -to $to_read_sync

@@ -190,11 +190,3 @@ top = "rdp_ready_tb"
 files = ["tb/rdp_axi_master.sv", "tb/rdp_lane_driver.sv", "tests/ready/rdp_ready_tb.sv"]
 plusargs = ["+test=random_ready +seed=1", "+test=random_ready +seed=2", "+test=half_positions", "+test=long_stall",
   "+test=first_cycle_drop", "+test=reset_skid_full", "+test=full_wrap"]
-
-# LANE RESET BENCH
-# Lane resets across a burst's handovers and under a half that waits in training, and LANE_STATUS of very late bursts.
-[[extra_bench]]
-top = "rdp_lane_reset_tb"
-files = ["tb/rdp_axi_master.sv", "tests/lane_reset/rdp_lane_reset_tb.sv"]
-plusargs = ["+test=handover_reset", "+test=handover_reset_odd", "+test=lost_burst_reset", "+test=late_status",
-  "+test=late_window"]

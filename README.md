@@ -150,8 +150,12 @@ Open after run 027:
   timing of run 027 lets `cfg_clk` come up to 27.7 ps before and 144.6 ps after its `core_clk` edge at SS, and 16.8 ps and
   90.1 ps at FF (the worst of the `cfg_clk` to `core_clk` hold and `core_clk` to `cfg_clk` setup slacks, and of the other two);
   they go into the documents once the top is signed off.
-- Mutants: the overdue mark of the issue queue stuck at 0 survives the design's own bench at the top (control logic 80.0%, bar
-  70%); the lane reset and late-burst tests are an extra bench (`tests/lane_reset`), which that score does not count.
+- Mutants on the current sources: top 96.7% of all and 85.0% in control logic, partition 93.3% and 100%, coverage 100% of
+  lines and branches (the design's own bench, whose `lane_reset` and `arrival` runs now go on with the lane reset and
+  late-burst tests). Two new survivors: the first stage of a lane's reset synchronizer stuck at 1 (partition 7, top 12), which
+  the partition's `pointer_down` hides from the ports for one edge; a check that `lane_in_reset` stays 1 for two edges of a
+  stopped lane would catch it and is not written yet. The testbench notes' survivor table still shows the numbering before
+  these runs.
 - Views, integration tables and release notes of the new layout, and a clean-checkout `make signoff`, are not done.
 - `eco/` holds the ECO of runs 024 to 026, outside the build and CI; it runs at commit bb7caff.
 

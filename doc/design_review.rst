@@ -206,13 +206,13 @@ that covers the finding. Where that test or run does not exist yet or does not p
      - The write side's ``write_running`` falls at the edge of the pointer's reset and asynchronously asserts the read side's
        pointer reset state, which holds burst status, arrivals and overflow at 0 until two edges after the reset. ``lane_in_reset``
        also shows that state, so a reset of any length drains the channel.
-     - bench runs of the lane reset at stepped lane phases and of a lane reset under a waiting half in training (fail before the
-       repair, pass after it)
+     - bench ``lane_reset`` (lane resets between a burst's handovers at 32 lane phases in both lane orders) and ``arrival`` (a
+       lane reset under a half waiting for a lost burst in training); both fail before the repair and pass after it
    * - D2
      - Due cycles are compared modulo 512. In training a half can wait for its burst without limit, so a burst 256 or more cycles
        late measured -32 in ``LANE_STATUS``, and a half waiting behind a full window could seem due in the future.
      - medium
      - A read is marked overdue once its even half is 68 cycles past due, and the window counts its overdue halves from the head.
        An overdue half joins the window without a compare and measures 31.
-     - bench run of bursts 5 to 700 cycles late in training with ``LANE_STATUS`` read after each, and of halves waiting behind a
-       full window (fail before the repair, pass after it)
+     - bench ``arrival`` (bursts 5 to 700 cycles late in training with ``LANE_STATUS`` read after each, and halves that join a
+       full window 250 to 505 cycles past due in every entry); it fails before the repair and passes after it

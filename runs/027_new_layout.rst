@@ -38,8 +38,9 @@ Results
               fail hold/shift/WC: -0.6 ps, rr3_ready to u_channel3.u_return_port.rr_data[2]
               fail slew/func/TT: 68.6 ps at 3 of 8485 register clock pins (60 allowed)
    own        CLOCK REPORT PASSED; SCAN PASS (rdp_top, 36 chains); XCHECK PASS; GRAY REPORT PASSED (partition)
-              flat timing: functional setup -9.2 ps (core_clk) and -6.0 ps (cfg_clk) at SS; shift stops on the
-              flat shift constraints, which name the new asynchronous reset flops as scan flops
+              flat timing: functional setup -9.2 ps (core_clk) and -6.0 ps (cfg_clk) at SS, everything else passes;
+              its shift mode first stopped on the flat shift constraints, which took the partition's new
+              asynchronous reset flops for scan flops, and passes since they are left out of the D-pin bounds
 
 The layout picture is ``027_top.png``. Each DRT-1231 pin cost a rerun of the round; the last one was found by rerunning only the
 round's route session on the same session databases, and the round's stamp was then committed by hand, so a clean run reads the

@@ -77,8 +77,8 @@ module rdp_lane_read
   // jump, or a mix of the two codes, as written bursts. pointer_rst_n falls at the lane edge of the jump,
   // and this reset state is asserted by it asynchronously, so it stops the read side before the jump can
   // pass the two synchronizer flops, and is released through two flops. While it is asserted, burst status
-  // and arrivals are held at 0. A flop that samples its assertion takes either 0 or what it would have taken
-  // without the reset, which only describes bursts written before it.
+  // is held at 0 and overflow is masked. A flop that samples its assertion takes either 0 or what it would
+  // have taken without the reset, which only describes bursts written before it.
   rdp_reset_sync u_pointer_reset_sync (
     .clk(clk),
     .rst_n(pointer_rst_n),
@@ -89,6 +89,12 @@ module rdp_lane_read
   // It is asserted for at least two edges, so a register always shows it to the channel, also for a lane
   // reset too short for the level synchronizer above. A lane reset while the lane clock stops shows through
   // that synchronizer alone.
+  // Arrivals are held at 0 by this register, not by the reset state itself: the channel stops judging the
+  // lane (any_lane_in_reset, registered once from lane_in_reset) in the cycle in which burst_arrived is first
+  // held, so a burst written before the reset and counted in the edges between is still counted. The jump
+  // reaches burst_arrived two edges after the first synchronizer flop takes it. The reset state falls within
+  // the crossing's 750 ps bound of the same lane edge, so this register has risen one edge after that flop's
+  // edge at the latest, and holds the jump off.
   always_ff @(posedge clk) begin
     pointer_down <= ~pointer_live;
   end
@@ -144,7 +150,7 @@ module rdp_lane_read
 
   always_ff @(posedge clk) begin
     write_seen <= write_sync;
-    burst_arrived <= (write_sync != write_seen) & pointer_live;
+    burst_arrived <= (write_sync != write_seen) & ~pointer_down;
   end
 
   // OVERFLOW

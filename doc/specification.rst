@@ -125,14 +125,20 @@ side is therefore stopped by a reset state that is asserted asynchronously at th
 - ``write_running`` in ``rdp_lane_buffer`` samples ``lane_rst_sync_n`` on the lane clock. It falls at the lane edge at which the
   write pointer takes its reset code and rises one lane edge after the synchronized reset is released.
 - In ``rdp_lane_read`` it asserts ``u_pointer_reset_sync`` (an ``rdp_reset_sync`` on ``core_clk``) asynchronously, and the
-  release goes through two flops. While its output ``pointer_live`` is low, ``burst_avail`` and ``burst_arrived`` are held at 0
-  and overflow is masked. A flop that samples the assertion takes 0 or what it would have taken without it, which describes only
-  bursts written before the jump. A pop already decided (``burst_avail`` was 1) completes with its data, because the read pointer
-  and the read register are not held.
+  release goes through two flops. While its output ``pointer_live`` is low, ``burst_avail`` is held at 0 and overflow is masked.
+  A flop that samples the assertion takes 0 or what it would have taken without it, which describes only bursts written before
+  the jump. A pop already decided (``burst_avail`` was 1) completes with its data, because the read pointer and the read
+  register are not held.
 - ``lane_in_reset`` is the OR of the two-flop level synchronizer of ``lane_rst_sync_n`` (``u_lane_reset_sync``) and a register
   (``pointer_down``) of the inverted ``pointer_live``. The register shows a lane reset of any length to the channel, since the
   reset state lasts at least two edges. A reset while the lane clock is stopped moves no pointer and shows through the level
   synchronizer.
+- ``burst_arrived`` is held at 0 by ``pointer_down``, not by ``pointer_live``. The channel registers ``lane_in_reset`` once
+  (``any_lane_in_reset``) and ignores arrivals from that cycle, which is the first cycle in which ``burst_arrived`` is held. A
+  burst written before the reset is therefore counted or ignored, and never taken out of the count while its half is still
+  judged. The jump reaches ``burst_arrived`` two edges after the first synchronizer flop takes it. ``pointer_live`` falls within
+  the crossing's 750 ps bound of the lane edge of the jump, which is less than a core cycle, so ``pointer_down`` has risen by
+  the edge after that flop's and holds the jump off.
 - In scan mode ``write_running | scan_mode`` drives the reset pin, so shift data in ``write_running`` never resets the read side.
 
 DMI decode

@@ -152,3 +152,46 @@ proc route_trunk {nets} {
     utl::error FLW 985 "Trunk: the trunk route left $violations violations."
   }
 }
+
+# Share of a routed net's wire on M6 and M7, in percent.
+proc upper_share {net} {
+  set total 0.0
+  set upper 0.0
+  dict for {layer length} [wire_layer_lengths $net] {
+    set total [expr {$total + $length}]
+    if {$layer in {M6 M7}} {
+      set upper [expr {$upper + $length}]
+    }
+  }
+  return [expr {$total > 0 ? 100.0 * $upper / $total : 0.0}]
+}
+
+# A net that the detailed router moved off M6 and M7, while it resolved the eight nets together, is routed
+# again alone on its guides with the others held in place.
+proc reroute_trunk_net {net nets} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach other $nets {
+    if {$other eq $net} continue
+    hold_net $other
+    lappend held $other
+  }
+  set marked {}
+  foreach other [$block getNets] {
+    if {[$other isSpecial] || $other eq $net} continue
+    $other setSpecial
+    lappend marked $other
+  }
+  odb::dbWire_destroy [$net getWire]
+  detailed_route -output_drc $::env(REPORTS_DIR)/trunk_reroute_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  foreach other $marked {
+    $other clearSpecial
+  }
+  foreach other $held {
+    release_net $other
+  }
+  if {[$net getWire] eq "NULL" || $violations > 0} {
+    utl::error FLW 989 "Trunk: [$net getName] routed again with $violations violations."
+  }
+}

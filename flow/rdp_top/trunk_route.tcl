@@ -7,6 +7,12 @@ source [file join $flow_dir trunk_nets.tcl]
 # are locked so that no legalization opens the wires.
 set nets [trunk_nets]
 route_trunk $nets
+foreach net $nets {
+  if {[upper_share $net] < 80.0} {
+    puts [format "Trunk: %s %.1f%% on M6 and M7, routed again alone" [$net getName] [upper_share $net]]
+    reroute_trunk_net $net $nets
+  }
+}
 set_trunk_cells $nets LOCKED
 if {[trunk_layer_report $nets] < 80.0} {
   utl::error FLW 986 "Trunk: less than 80% of a trunk net lies on M6 and M7."

@@ -185,6 +185,10 @@ Known weaknesses, also in the specification's Known limits and the testbench not
   value it resolves to is safe, and the resolution time is a full cycle.
 
 - An extra burst inside a gap-free stream is found only at the next gap, and an overflow during a flush is not counted.
+- The bench's `pointer_reset` step steps the lane reset on a fixed grid, so each phase meets one position of the reset against
+  the core edge and one reset length. Every lane clock runs through each reset, and the other lanes' edges decide whether a
+  reset just before a core edge is first seen through the target lane. `LANE_STATUS` is required to show the target burst
+  counted when the reset comes late, but not to show it dropped when the reset comes before the write.
 - The synchronized read pointer can be stale for about six lane edges after a lane reset with a stopped lane clock.
 - Four top mutants survive the design's own bench: one is caught only by the ready bench's `full_wrap` test (64 reads
   outstanding in a channel), two are proved by argument to change nothing, and one needs 65,535 overflows. Two partition mutants

@@ -4,15 +4,16 @@ Kangra-RDP release notes
 Current sources (after release 1.0, not released)
 --------------------------------------------------
 
-The sources on ``main`` differ from release 1.0 in three ways: ``rrC_ready`` has an input budget of 600 ps and the return port
+The sources on ``main`` differ from release 1.0 in four ways: ``rrC_ready`` has an input budget of 600 ps and the return port
 is a registered-ready stage with one skid entry; a lane reset can no longer let a half pop a stale elastic-buffer entry as good
-data; and ``LANE_STATUS`` holds a burst 256 or more cycles late in training at 31. Both levels were laid out again from them
-(run 027), and the top has two post-route rounds (run 028). ``make signoff`` from an empty work folder built the same result
-again (run 029, ``runs/029_clean_signoff.rst``).
+data; ``LANE_STATUS`` holds a burst 256 or more cycles late in training at 31; and a lane reset no longer counts an arrival error
+for a burst written before it. Both levels were laid out again from them, and the top has two post-route rounds (run 030,
+``runs/030_lane_reset_arrival.rst``).
 
-They are not signed off, so they are not a release: ``signoff run`` gives SIGNOFF PASS at both levels in both modes at every
-corner (runs 028 and 029), also with ``--release`` (run 028), but the project's flat timing of the whole hierarchy misses functional setup at SS by 16.8 ps
-on the ``rrC_ready`` paths (``signoff/pending``, row ``flat_timing``).
+They are not signed off, so they are not a release. ``signoff run`` gives SIGNOFF PASS for the partition in both modes at every
+corner; the top passes every check but functional setup at SS, which misses the ``rrC_ready`` paths into the return ports by
+13.8 ps, and the slew at one register clock pin (61.8 ps at TT against 60 ps), and the project's flat timing of the whole hierarchy misses the same paths by 17.1 ps (``signoff/pending``). The sources
+before the last repair signed off at both levels, also with ``--release`` (run 028), and that layout is no longer built.
 
 .. list-table::
    :header-rows: 1
@@ -22,19 +23,17 @@ on the ``rrC_ready`` paths (``signoff/pending``, row ``flat_timing``).
      - worst hold (ps)
      - verdict
    * - ``rdp_lane``
-     - +79.8 (func, SS)
-     - +6.9 (FF)
-     - SIGNOFF PASS, and PASS with ``--release``
+     - +81.7 (func, SS)
+     - +5.6 (FF)
+     - SIGNOFF PASS
    * - ``rdp_top``
-     - +0.3 (func, SS, ``rr0_ready`` into channel 0's return port)
-     - +8.4 (func, FF); +8.0 (shift, BC)
-     - SIGNOFF PASS, and PASS with ``--release``
+     - -13.8 (func, SS, ``rr2_ready`` into channel 2's return port)
+     - +6.0 (func, FF; shift, BC)
+     - SIGNOFF FAIL on that item and on one register clock pin's slew (61.8 ps at TT), both listed as pending
 
 The project's own checks on the same databases: the clock report, the Gray pointer report, the scan shift simulation of all
-36 chains, the four-state reset check and the views' read-back pass; flat timing fails as above, and passes every other figure.
-The views are those of release 1.0's list below, written from the second post-route round's result. The known limits of
-release 1.0 stand, with these figures instead: top hold +8.4 ps functional and +8.0 ps in shift at FF, setup +0.3 ps at SS
-(sign-off) and -16.8 ps (flat timing); the mutant survivors are those of the testbench notes.
+36 chains and the four-state reset check pass; flat timing fails as above, and passes every other figure. ``--release`` was not
+run on run 030.
 
 Release 1.0
 -----------

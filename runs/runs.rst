@@ -279,3 +279,15 @@ Runs
      - 0 (top global route)
      - 0 (top, after the second round)
      - 53,408 (top die); 1,951.7 (partition die)
+   * - 030
+     - both
+     - both levels laid out again with the lane read side's arrival repair; the trunk route reroutes a net the joint route
+       moved off M6 and M7, and the second round's pin file gained two pins (DRT-1231); partition SIGNOFF PASS, top
+       SIGNOFF FAIL on setup at SS (``rrC_ready``) and one register clock pin's slew, flat timing FAIL on the same paths
+       (all listed as pending); record in ``030_lane_reset_arrival.rst``
+     - -13.8 (top, func, SS, sign-off); -17.1 (flat timing, SS); +81.7 (partition)
+     - -963.3 (sign-off, 104 endpoints); -1,360.9 (flat timing, 136 endpoints)
+     - +6.0 (top, func, FF and shift, BC); +5.6 (partition)
+     - 0 (top global route)
+     - 0 (top, after the second round)
+     - 53,408 (top die); 1,951.7 (partition die)

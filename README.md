@@ -6,23 +6,23 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-**The design is not signed off.** `signoff run` gives SIGNOFF PASS for `rdp_lane` and `rdp_top` in both modes at every
-corner on the current sources, also with `--release` (run 028), but the project's own flat timing of the whole hierarchy misses
-functional setup at SS by 16.8 ps on the `rrC_ready` paths, whose sign-off margin is +0.3 ps; that miss stands in
-`signoff/pending` (Open items). Release 1.0 (commit e6174f4, runs 021 and 022) was signed off before `rrC_ready`'s input delay
-moved to 600 ps, which its top missed by 72.0 ps at SS (run 023). The return port then became a registered-ready stage with one
-skid entry, first as an ECO of release 1.0's routed top that did not close timing (runs 024 to 026). Two RTL faults were found and
-repaired: a lane reset could let a half pop a stale elastic-buffer entry with `rrC_err` 0, and `LANE_STATUS` read -32 for a burst
-256 or more cycles late in training. Both levels were laid out again from the sources (run 027), and a second post-route round
-at the top closed its sign-off misses (run 028, `runs/028_eco2_signoff.rst`). `make signoff` from an empty `build/` gave every
-recorded figure of run 028 again (run 029, `runs/029_clean_signoff.rst`).
+**The design is not signed off.** On the current sources (run 030) `signoff run` gives SIGNOFF PASS for `rdp_lane`, and for
+`rdp_top` every check passes but two: setup at SS misses by 13.8 ps on the `rrC_ready` paths into the return ports, and one
+register clock pin has 61.8 ps of slew at TT against 60 ps. The project's own flat timing of the whole hierarchy misses the
+same paths by 17.1 ps. All three stand in `signoff/pending` (Open items). Release 1.0 (commit e6174f4, runs 021 and 022) was signed off before `rrC_ready`'s input delay moved to 600 ps, which
+its top missed by 72.0 ps at SS (run 023). The return port then became a registered-ready stage with one skid entry, first as an
+ECO of release 1.0's routed top that did not close timing (runs 024 to 026). Three RTL faults were found and repaired since: a
+lane reset could let a half pop a stale elastic-buffer entry with `rrC_err` 0, `LANE_STATUS` read -32 for a burst 256 or more
+cycles late in training, and a lane reset could count an arrival error for a burst written before it. The layout of the first
+two repairs signed off at both levels (runs 027 to 029). Both levels were laid out again with the third (run 030,
+`runs/030_lane_reset_arrival.rst`).
 
-![Routed top of run 029: eight lane partitions along the south edge, eight SRAMs above them](runs/029_top.png)
+![Routed top of run 030: eight lane partitions along the south edge, eight SRAMs above them](runs/030_top.png)
 
 ## Targets
 
-Figures from run 028 (`make signoff` with `--record` on run 027's partition and the top after its second post-route round),
-unless another run is named. Run 029, `make signoff` from an empty `build/`, gave the same figures.
+Figures from run 030 (`make signoff` on the partition and the top after its second post-route round), unless another run is
+named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,38 +31,38 @@ unless another run is named. Run 029, `make signoff` from an empty `build/`, gav
 | no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass | pass: bench `skew` seeds 1 and 2, every lane's phase drawn from the seed, on the RTL and on the synthesized and final netlists | sign-off bench and gate simulation |
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 96.7% and 85.0%; partition 93.3% and 100%, by the design's own bench | `signoff --only mutants`, in CI; sign-off |
-| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +79.8 ps (func, SS), hold +6.9 ps (FF); PASS with `--release` | run 028 (the layout of run 027) |
-| top sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS | run 028 |
-| top setup and hold | no violation | setup +0.3 ps (func, SS, `rr0_ready`); hold +8.4 ps (func, FF) and +8.0 ps (shift, at the kit's FF corner, named BC) | sign-off; flat timing: setup -16.8 ps on the `rrC_ready` paths (Open items), hold +8.4 ps func and +6.9 ps shift at FF |
+| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +81.7 ps (func, SS), hold +5.6 ps (FF) | run 030 |
+| top sign-off, both modes, SS, TT and FF | SIGNOFF PASS | FAIL on setup at SS alone (pending); every other check passes | run 030 |
+| top setup and hold | no violation | **setup -13.8 ps** (func, SS, `rr2_ready`, 104 endpoints); hold +6.0 ps (func, FF, and shift at the kit's FF corner, named BC) | sign-off; flat timing: setup -17.1 ps on the `rrC_ready` paths (Open items), hold +25.6 ps at SS and +6.0 ps at FF in both modes |
 | PHY inputs 375 ps; read issue 470 ps; read return 515 ps (`rrC_ready` 600 ps); registers 845 ps | no violation at the ports | all met (table below) | sign-off |
-| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 539.6 ps and 93.1 ps at SS, routed; port to partition pin 411.8 to 420.0 ps against 445 | `make top-clocks` |
-| register clock slew at TT | at most 60 ps | 54.7 ps, none of 8,485 register clock pins over | sign-off |
+| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 533.2 ps and 90.4 ps at SS, routed; port to partition pin 409.8 to 422.5 ps against 445 | `make top-clocks` |
+| register clock slew at TT | at most 60 ps | **61.8 ps**, 1 of 8,485 register clock pins over (pending) | sign-off |
 | slew, every pin at SS, TT and FF | at most 320 ps | met | sign-off |
 | die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,951.7 and 53,407.6 um2 | sign-off |
-| partition `core_clk` tree | 150 ps | 103.8 ps at SS, worst of eight, timed flat | flat timing |
-| `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 284.3 ps and 55.0 ps at SS from the top's port | flat timing |
-| Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | at most 122.1 ps and 31.7 ps, all eight lanes timed flat at SS and FF | flat timing; `make lane-gray` |
-| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.21% VDD, 0.24% VSS (partition); 1.89% VDD, 1.90% VSS (top); 2.10% and 2.14% added | sign-off (integration notes, Power grid and static IR drop) |
-| SLVT share | at most 25% | 8.2% partition, 9.9% top (routed) | flat timing |
+| partition `core_clk` tree | 150 ps | 104.3 ps at SS, worst of eight, timed flat | flat timing |
+| `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 271.9 ps and 53.9 ps at SS from the top's port | flat timing |
+| Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | at most 137.9 ps and 41.6 ps, all eight lanes timed flat at SS and FF | flat timing; `make lane-gray` |
+| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.27% VDD, 0.24% VSS (partition); 2.03% VDD, 1.98% VSS (top); 2.30% and 2.22% added | sign-off (integration notes, Power grid and static IR drop) |
+| SLVT share | at most 25% | 8.2% partition, 9.5% top (routed) | flat timing |
 | scan chains shift end to end | every chain | routed top: 36 chains pass; routed partition: 3 chains pass | `make scan-check` |
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck` |
-| cells | 19,000 partition, 17,000 top (estimates) | 5,284 and 41,274 at synthesis; 6,628 and 48,340 standard cells routed (flat timing's count) | run 027 synthesis; the specification, Sizes and limits |
+| cells | 19,000 partition, 17,000 top (estimates) | 5,284 and 41,258 at synthesis (sign-off's count); 6,632 and 48,103 standard cells routed (flat timing's count) | run 030; the specification, Sizes and limits |
 
 ### Port budgets
 
-The worst functional slack at each port group, from sign-off's timing tables of run 028 (`make integration-ports`). A port
+The worst functional slack at each port group, from sign-off's timing tables of run 030 (`make integration-ports`). A port
 group's input figure is the worst endpoint whose worst path starts at one of its ports, and its output figure the worst of its
 ports.
 
 | ports | budget | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
 |---|---|---|---|---|---|
-| `phyN_*` | 375 ps in | +214.8 | +98.2 | +387.8 | +49.5 |
-| `riC_*` inputs | 470 ps in | +101.7 | +58.7 | +223.9 | +19.0 |
-| `riC_ready` | 515 ps out | +156.5 | +144.6 | +258.5 | +78.3 |
-| `rrC_ready` | 600 ps in | +0.3 | +36.6 | +104.4 | +20.1 |
-| `rrC_*` outputs | 515 ps out | +143.4 | +102.6 | +276.8 | +40.3 |
-| `axi_*` inputs | 845 ps in | +15.2 | +48.3 | +403.8 | +23.9 |
-| `axi_*` outputs | 845 ps out | +683.4 | +136.4 | +843.4 | +69.3 |
+| `phyN_*` | 375 ps in | +196.8 | +107.8 | +377.5 | +55.1 |
+| `riC_*` inputs | 470 ps in | +81.2 | +55.2 | +234.9 | +15.0 |
+| `riC_ready` | 515 ps out | +161.3 | +155.3 | +272.7 | +81.6 |
+| `rrC_ready` | 600 ps in | -13.8 | +33.4 | +110.8 | +15.8 |
+| `rrC_*` outputs | 515 ps out | +156.6 | +97.2 | +294.7 | +37.4 |
+| `axi_*` inputs | 845 ps in | +30.8 | +72.8 | +493.1 | +22.5 |
+| `axi_*` outputs | 845 ps out | +660.6 | +109.0 | +823.4 | +56.0 |
 
 ## Using it
 
@@ -124,37 +124,36 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 ## Open items
 
-Open after runs 028 and 029:
+Open after run 030:
 
-- Flat timing (`make flat-timing`, an own check) fails: functional setup at SS -16.8 ps on 274 endpoints, the `rrC_ready`
-  paths into the return ports, worst `rr0_ready` into `u_channel0.u_return_port.rr_data[59]`. Sign-off reads the same paths at
-  +0.3 ps. Each port budget counts from the register nearest the clock's mean arrival; sign-off sees the partitions through their
-  views and takes the mean over the top's registers, while flat timing takes in the partitions' core-side registers too, and its
-  reference register for `core_clk` lies 17.1 ps later. The integration notes give the SoC sign-off's mean. `make signoff`
-  therefore ends in failure on that step; every other step passes (run 029). On these paths 187 ps lie between the port and
-  the register: a hold buffer at the port, the input buffer, two levels of fanout buffers to the port's 142 select gates, a
-  rebuffer and the select gate; the return port's registers are clocked before the reference register. An SLVT swap of every
-  cell on the four ports' cones gained only 4.8 ps in a probe (run 029 record). Closing them needs a later clock at the return
-  port's registers, which the hold margin of +20.1 ps at FF on the same ports limits, or fewer levels to the select gates;
-  neither has been tried. Best figure: -16.8 ps (runs 028 and 029).
-- The post-route rounds' sessions choose other reference registers for the port budgets than sign-off does: they read the SDC
-  before any parasitics, and in shift with `scan_en` held at its port, where OpenSTA passes no edge through a clock gate, so the
-  gated registers drop out of the mean. The second round therefore held the `rrC_ready` paths at +20 ps on its own reading, and
-  sign-off read +0.3 ps. A probe that read sign-off's extraction before the SDC and held the scan flops' SE pins instead chose
-  sign-off's register and read sign-off's slack exactly (run 028 record). A third round in that order was tried and stopped at
-  its first setup move, twice, on a segmentation fault inside OpenROAD (`grt::GlobalRouter::addDirtyNet`, from a cell swap and
-  from a load split); the same fault came with the flow's own reading order on the second round's database, so it is not caused
-  by the order. Not solved; the first two rounds keep their order.
-- The top's hold margins are +8.4 ps functional at FF and +8.0 ps in shift at FF; its setup margin is +0.3 ps at SS.
-- The `cfg_clk` alignment at the ports comes from flat timing of run 028 (integration notes, Clocks; interface, Clocks and
-  resets): up to 16.3 ps early and 90.6 ps late at FF, 27.7 ps and 145.2 ps at SS. Those crossings pass in flat timing.
-- The integration notes give sign-off's mean clock arrivals (454.1 ps at SS for `core_clk`); the clock report's mean over the
-  top's registers reads 34.8 ps later. The difference is not reconciled.
+- Sign-off of the top misses functional setup at SS by 13.8 ps on 104 endpoints, the `rrC_ready` paths into the return ports,
+  worst `rr2_ready` into `u_channel2.u_return_port.rr_data[114]`. The second post-route round had held them at +13.2 ps on its
+  own reading. Each port budget counts from the register nearest the clock's mean arrival, and the round's sessions choose
+  another reference register than sign-off does: they read the SDC before any parasitics, and in shift with `scan_en` held at
+  its port, where OpenSTA passes no edge through a clock gate, so the gated registers drop out of the mean. Run 028's top passed
+  at +0.3 ps on the same flow (round's reading +20.2 ps). A probe that read sign-off's extraction before the SDC and held the
+  scan flops' SE pins instead chose sign-off's register and read sign-off's slack exactly (run 028 record); a third round in that
+  order stopped at its first setup move, twice, on a segmentation fault inside OpenROAD (`grt::GlobalRouter::addDirtyNet`), and
+  the same fault came with the flow's own reading order, so it is not caused by the order. Not solved.
+- Flat timing (`make flat-timing`, an own check) misses the same paths by 17.1 ps on 136 endpoints. Flat timing's reference
+  register takes in the partitions' core-side registers as well, while sign-off sees the partitions through their views. On
+  these paths 187 ps lie between the port and the register in run 029: a hold buffer at the port, the input buffer, two levels
+  of fanout buffers to the port's 142 select gates, a rebuffer and the select gate; the return port's registers are clocked
+  before the reference register. An SLVT swap of every cell on the four ports' cones gained only 4.8 ps in a probe (run 029
+  record). Closing them needs a later clock at the return port's registers, which the hold margin at FF on the same ports
+  limits, or fewer levels to the select gates; neither has been tried. Best figures: sign-off +0.3 ps and flat timing -16.8 ps
+  (runs 028 and 029), run 030 -13.8 and -17.1 ps.
+- `make signoff` therefore ends in failure on the top's sign-off and on flat timing; every other step passes (run 030).
+- Sign-off of the top also reads one register clock pin at 61.8 ps of slew at TT against 60 ps (`u_channel1.u_read_buffer.g_slot[49].stored_tag[6]`), listed as pending; the round holds clock leaves to 56 ps on its own reading.
+- The top's hold margins are +6.0 ps functional at FF and in shift at FF (sign-off, run 030).
+- The integration notes give sign-off's mean clock arrivals; the clock report's mean over the top's registers reads 34.8 ps later
+  for `core_clk` at SS. The difference is not reconciled.
 - `eco/` holds the ECO of runs 024 to 026, outside the build and CI; it runs at commit bb7caff.
 
-`signoff/pending` lists what is open, each with its best figure and cause: its one row, `flat_timing`, is the project's own
-check, so `signoff run` passes at both levels (run 028, also with `--release`). Closed earlier (run 021 unless named), and what
-still deserves attention:
+`signoff/pending` lists what is open, each with its best figure and cause: the row `rdp_top:slack:setup/func/SS`, the one
+sign-off item that fails (run 030's sign-off ran before the row was added and ends SIGNOFF FAIL), and the project's own row
+`flat_timing`. There is no 'tool:' row. Closed earlier
+(run 021 unless named), and what still deserves attention:
 
 - Top hold at FF, missed in runs 017 and 018 on the offset registers of channel 1 (-12.9 and -10.1 ps), passes: those registers'
   new clock branch is estimated again after sign-off's SPEF is read (commit c971030), since `read_spef` replaces the estimate made
@@ -169,11 +168,11 @@ still deserves attention:
   and 021 alike; the round logs it and goes on. Sign-off's placement, routing, drawing-rule and LVS checks pass on the result.
 - The branch balance's delay buffers take names that can be the names of nets, which sign-off's extraction check reads as
   unannotated; `final_names.tcl` renames those nets before the final views. The balance's own naming is unchanged.
-- Sign-off's own `clock_latency_ns` and `clock_skew_ns` figures (616.7 and 141.0 ps, run 029) are those of `scan_clk` in
+- Sign-off's own `clock_latency_ns` and `clock_skew_ns` figures (618.1 and 103.3 ps, run 030) are those of `scan_clk` in
   shift, from its port through both clock muxes; the specification's insertion and skew limits bind `core_clk`, which the
   project's clock report and flat timing judge.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
-  They cap only the synthesized netlist, which sign-off counts as 5,284 and 41,258 cells (run 028), and the specification
+  They cap only the synthesized netlist, which sign-off counts as 5,284 and 41,258 cells (run 030), and the specification
   corrects the planned sizes.
 
 Known weaknesses, also in the specification's Known limits and the testbench notes:

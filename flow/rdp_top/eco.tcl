@@ -24,14 +24,24 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [expr {$previous eq "" ? $::env(TOP_ECO_INPUT) : "$eco_dir/$previous.odb"}]
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
-read_sdc $constraints/rdp_top_$mode.sdc
-if {$mode eq "shift"} {
-  read_sdc [file join $flow_dir .. shift_gates.sdc]
-}
-# With the partitions' shift views, the PHY inputs and the lane chains' scan ports count from scan_clk's mean
-# arrival, as in flat timing.
-if {$mode eq "shift" && [info exists ::env(TOP_ECO_SHIFT_VIEWS)]} {
-  read_sdc $constraints/rdp_shift_lane_ports.sdc
+# CONSTRAINTS
+# The SDC names, for each port budget, the register nearest the mean clock arrival (at_mean_arrival), and
+# picks it on the parasitics loaded when it is read. Sign-off reads it after its extraction. A session that
+# read it before any parasitics picked another register: on run 030's routed top, u_status.counter_clear_q[16]
+# where sign-off picks u_channel1.u_read_buffer.g_slot[32].stored_tag[6], and the rrC_ready paths read
+# -1.1 ps at SS on sign-off's extraction where sign-off reads -13.8 ps; read after the extraction, the same
+# session reads -13.8 ps. So each session that times reads the SDC once the parasitics are loaded, and loads
+# them again after it, since a load that the SDC sets after an extraction is timed wrongly until the next one.
+proc read_constraints {} {
+  read_sdc $::constraints/rdp_top_$::mode.sdc
+  if {$::mode eq "shift"} {
+    read_sdc [file join $::flow_dir .. shift_gates.sdc]
+  }
+  # With the partitions' shift views, the PHY inputs and the lane chains' scan ports count from scan_clk's
+  # mean arrival, as in flat timing.
+  if {$::mode eq "shift" && [info exists ::env(TOP_ECO_SHIFT_VIEWS)]} {
+    read_sdc $::constraints/rdp_shift_lane_ports.sdc
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set ::env(SKIP_GATE_CLONING) 1
@@ -174,7 +184,14 @@ if {$step eq "clocks"} {
 }
 if {$step ne "route"} {
   load_parasitics
+  read_constraints
+  load_parasitics
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    log_step "port budgets count from [lindex [split $name ,] 1] ([lindex [split $name ,] 0])"
+  }
   report_slack "on entry"
+} else {
+  read_constraints
 }
 
 # Sign-off's slew limit for the register clock pins is 60 ps at TT; a clock gate's own clock pin is not
@@ -211,8 +228,14 @@ proc worst_sink_slew {net} {
 # a channel whose registers spread over the column, run 013): a buffer at their centre drives them.
 # Registers in two groups far apart (run 016: 11 beside the leaf buffer and 4 at 70 um from it) are split
 # at the widest gap along the axis of their larger spread; where that gap is over 20 um, the buffer drives
-# only the group farther from the driver, from that group's centre. Only registers move to the new buffer,
-# so that no buffer comes to drive another one alone.
+# only the group farther from the driver, and stands at the edge of the group that stays, beside the
+# register of that group nearest the gap, so that the long wire across the gap hangs on the new buffer and
+# not on the driver's net. On run 030 the buffer stood at the far group's centre instead: one register
+# 62 um from its clock gate (g_slot[49] of channel 1) got its own buffer there, the gate's net still ran to
+# it, now into the buffer's larger input, and a register of the gate's own group on that wire read 61.8 ps
+# of clock slew at TT on sign-off's extraction, over the limit of 60, where the session's estimate read
+# 37.4 ps. Only registers move to the new buffer, so that no buffer comes to drive another one alone.
+# The new net is found from the buffer's output: insert_buffer ignores -net_name for a single load pin.
 proc clock_leaf_buffer {net} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -237,36 +260,48 @@ proc clock_leaf_buffer {net} {
       set cut $i
     }
   }
-  set group $sinks
-  set split 0
+  set name eco_clock_leaf_[incr ::clock_leaf_count]
   if {$gap > 20 * $units} {
     set low [lrange $sorted 0 [expr {$cut - 1}]]
     set high [lrange $sorted $cut end]
     set centre [lindex [list $driver_x $driver_y] [expr {$axis - 1}]]
     set low_far [expr {abs($centre - [lindex $low 0 $axis])}]
     set high_far [expr {abs([lindex $high end $axis] - $centre)}]
-    set group [expr {$low_far > $high_far ? $low : $high}]
-    set split 1
+    if {$low_far > $high_far} {
+      set group $low
+      set edge [lindex $high 0]
+    } else {
+      set group $high
+      set edge [lindex $low end]
+    }
+    set location [list [expr {double([lindex $edge 1]) / $units}] [expr {double([lindex $edge 2]) / $units}]]
+    log_step [format "clock leaf %s: %d of %d sinks beyond a gap of %.1f um, buffered at (%.1f, %.1f) beside %s" \
+      [get_full_name $net] [llength $group] [llength $sinks] [expr {$gap / double($units)}] {*}$location \
+      [get_full_name [lindex $edge 0]]]
+    set leaf [buffer_output_net [insert_buffer -net [get_full_name $net] -load_pins [lmap sink $group {lindex $sink 0}] \
+      -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net -location $location]]
+    # The worse of the two nets it leaves is judged.
+    return [expr {[worst_sink_slew $net] > [worst_sink_slew $leaf] ? $net : $leaf}]
   }
   set xs 0.0
   set ys 0.0
-  foreach sink $group {
+  foreach sink $sinks {
     set xs [expr {$xs + [lindex $sink 1]}]
     set ys [expr {$ys + [lindex $sink 2]}]
   }
-  set location [list [expr {$xs / [llength $group] / $units}] [expr {$ys / [llength $group] / $units}]]
-  set name eco_clock_leaf_[incr ::clock_leaf_count]
-  if {$split} {
-    log_step [format "clock leaf %s: %d of %d sinks beyond a gap of %.1f um, buffered at (%.1f, %.1f)" \
-      [get_full_name $net] [llength $group] [llength $sinks] [expr {$gap / double($units)}] {*}$location]
-    insert_buffer -net [get_full_name $net] -load_pins [lmap sink $group {lindex $sink 0}] \
-      -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net -location $location
-    # The worse of the two nets it leaves is judged.
-    return [expr {[worst_sink_slew $net] > [worst_sink_slew [get_nets ${name}_net]] ? $net : [get_nets ${name}_net]}]
+  set location [list [expr {$xs / [llength $sinks] / $units}] [expr {$ys / [llength $sinks] / $units}]]
+  return [buffer_output_net [insert_buffer -net [get_full_name $net] -load_pins [lmap sink $sinks {lindex $sink 0}] \
+    -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net -location $location]]
+}
+
+# The net that a buffer from insert_buffer drives; the command returns the new instance.
+proc buffer_output_net {buffer} {
+  set name [expr {[string match *dbInst* $buffer] ? [$buffer getName] : [get_full_name $buffer]}]
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction==output"]]
+  if {[llength $net] != 1} {
+    error "ECO $::step: no output net on the new clock leaf buffer $name"
   }
-  insert_buffer -net [get_full_name $net] -load_pins [lmap sink $group {lindex $sink 0}] \
-    -buffer_cell BUFx16f_ASAP7_75t_L -buffer_name $name -net_name ${name}_net -location $location
-  return [get_nets ${name}_net]
+  return $net
 }
 set clock_leaf_count 0
 
@@ -832,8 +867,46 @@ if {$step eq "route"} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose {*}$congestion
 
   set_propagated_clock [all_clocks]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
-    -drc_report_iter_step 5 -verbose 1
+  # The detailed route can stop on a pin of a net that no session changed, for want of an access point once
+  # a neighbour was ripped up (DRT-1231): runs 028 and 030 each stopped so, a new pin on each new layout,
+  # after 10 to 40 minutes. TOP_ECO_REROUTE_PINS lists the pins known beforehand. A pin that the router
+  # names so in this session has its net's wires and guides taken off too, the net is routed again
+  # globally, and the detailed route starts again, at most four times in all; any other stop ends the round.
+  set attempt 0
+  while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
+        -drc_report_iter_step 5 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![llength $found]} {
+      error "ECO: detailed route attempt $attempt stopped: $message"
+    }
+    set nets {}
+    foreach {- pin_name} $found {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
+        error "ECO: the detailed route named the pin $pin_name, which is not found"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {$net in $trunk} {
+        error "ECO: the detailed route found no access point on the trunk pin $pin_name"
+      }
+      log_step "detailed route attempt $attempt stopped on $pin_name without an access point: its net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      grt::add_net_to_route $net
+    }
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt -verbose {*}$congestion
+  }
+  log_step "detailed route done at attempt $attempt"
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }

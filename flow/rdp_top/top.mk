@@ -201,8 +201,12 @@ TOP_ECO_ROUNDS = eco eco2
 # the return ports at -7.1 ps at SS and worse with each pass, where sign-off reads the rrC_ready budget at
 # +20.2 ps. Each setup and hold repair is followed by three passes of loading sign-off's extraction again and
 # repairing again, since a repair judges the nets it changes on placement estimates (RELOADS in eco.tcl).
+# The second round's setup margin is 30 ps: on run 030 its setup session's repair reached its margin on
+# its own estimates, the next load of sign-off's extraction read 6.9 ps less, and the route took another
+# 14.3 ps off the rrC_ready paths, so that a margin of 20 ps left them 1.1 ps short on sign-off's extraction
+# against the same reference register.
 TOP_ECO_SPLIT_eco2 = 1
-TOP_ECO_OPTIONS_eco2 = TOP_ECO_SPLIT=1 TOP_ECO_RELOAD_PASSES=3
+TOP_ECO_OPTIONS_eco2 = TOP_ECO_SPLIT=1 TOP_ECO_RELOAD_PASSES=3 TOP_ECO_SETUP_MARGIN=30
 TOP_ECO_VARIANT = $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/$(TOP_ECO_VARIANT)

@@ -775,9 +775,13 @@ if {$step eq "route"} {
   # net up (DRT-1231) is routed again too, from new guides. The file TOP_ECO_REROUTE_PINS lists such pins.
   set stuck 0
   set pin_names {}
-  if {[info exists ::env(TOP_ECO_REROUTE_PINS)] && $::env(TOP_ECO_REROUTE_PINS) ne ""} {
-    set file [open $::env(TOP_ECO_REROUTE_PINS)]
-    set pin_names [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}]
+  set pin_files [expr {[info exists ::env(TOP_ECO_REROUTE_PINS)] ? $::env(TOP_ECO_REROUTE_PINS) : ""}]
+  if {[file exists $eco_dir/route_found_pins.txt]} {
+    lappend pin_files $eco_dir/route_found_pins.txt
+  }
+  foreach pin_file $pin_files {
+    set file [open $pin_file]
+    lappend pin_names {*}[lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*(#|$)}]
     close $file
   }
   foreach pin_name $pin_names {
@@ -868,45 +872,33 @@ if {$step eq "route"} {
 
   set_propagated_clock [all_clocks]
   # The detailed route can stop on a pin of a net that no session changed, for want of an access point once
-  # a neighbour was ripped up (DRT-1231): runs 028 and 030 each stopped so, a new pin on each new layout,
-  # after 10 to 40 minutes. TOP_ECO_REROUTE_PINS lists the pins known beforehand. A pin that the router
-  # names so in this session has its net's wires and guides taken off too, the net is routed again
-  # globally, and the detailed route starts again, at most four times in all; any other stop ends the round.
-  set attempt 0
-  while 1 {
-    incr attempt
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
-        -drc_report_iter_step 5 -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
+  # a neighbour was ripped up (DRT-1231): runs 028, 030 and 031 each stopped so, on a new pin with each new
+  # layout. The pins that this session's router names so are added to the round's file of found pins
+  # (route_found_pins.txt, read above beside TOP_ECO_REROUTE_PINS, and route_new_pins.txt), and the session stops; the round then
+  # runs the route session again from its start (top.mk). A detailed route started again in the same
+  # session after such a stop did not converge on run 031's first round (991 violations left after 64
+  # passes, where a fresh session's first passes match the first attempt's).
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
     set found [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![llength $found]} {
-      error "ECO: detailed route attempt $attempt stopped: $message"
+    if {[string match *DRT-1231* $message] && [llength $found]} {
+      set file [open $eco_dir/route_found_pins.txt a]
+      set new [open $eco_dir/route_new_pins.txt w]
+      foreach {- pin_name} $found {
+        log_step "the detailed route stopped on $pin_name without an access point; its net is routed again in the next route session"
+        puts $file $pin_name
+        puts $new $pin_name
+      }
+      close $file
+      close $new
     }
-    set nets {}
-    foreach {- pin_name} $found {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
-        error "ECO: the detailed route named the pin $pin_name, which is not found"
-      }
-      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-      if {$net in $trunk} {
-        error "ECO: the detailed route found no access point on the trunk pin $pin_name"
-      }
-      log_step "detailed route attempt $attempt stopped on $pin_name without an access point: its net [$net getName] is routed again"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-      grt::add_net_to_route $net
-    }
-    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$attempt.rpt -verbose {*}$congestion
+    error "ECO: the detailed route stopped: $message"
   }
-  log_step "detailed route done at attempt $attempt"
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }

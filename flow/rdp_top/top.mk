@@ -224,6 +224,17 @@ top_eco_session = TOP_ECO_STEP=$(1) TOP_ECO_DIR=$(CURDIR)/$(TOP_WORK)/$(3) TOP_E
 	CORNERS='$(2)' NUM_CORES=$(call top_cores,$(3)) \
 	$(if $(filter clocks,$(1)),TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(TOP_LANE_VIEWS)/rdp_lane_typical.lib $$(SRAM_LIB)')
 
+# The route session, up to four times: a session whose detailed route stops on a pin without an access point
+# (DRT-1231) adds the pin to the round's route_found_pins.txt (and to route_new_pins.txt) and fails, and the
+# next one routes that pin's net again as well (eco.tcl, route); any other failure ends the round.
+# $(1) round, $(2) results of the database it repairs
+top_eco_route = { for attempt in 1 2 3 4; do \
+	rm -f $(TOP_WORK)/$(1)/route_new_pins.txt; \
+	$(call top_eco_session,route,slow fast,$(1),$(2)) && break; \
+	[ $$attempt -lt 4 ] && [ -s $(TOP_WORK)/$(1)/route_new_pins.txt ] || exit 1; \
+	cp $(TOP_WORK)/$(1)/route.log $(TOP_WORK)/$(1)/route_$$attempt.log; \
+	done; }
+
 # $(1) round, $(2) results of the database it repairs; the round's results are the flow variant $(1).
 define top_eco_round
 	$(call top_stage,$(1),$(TOP_STAMPS)/$(3).sha256 $(TOP_ECO_INPUTS) $(wildcard flow/rdp_top/$(1)_reroute_pins.txt) \
@@ -245,7 +256,7 @@ define top_eco_round
 		&& $(call top_eco_session,shift_fast,fast,$(1),$(2)) \
 		&& $(call top_eco_session,shift_slow,slow,$(1),$(2)) \
 		&& $(call top_eco_session,setup,slow fast,$(1),$(2))) \
-		&& $(call top_eco_session,route,slow fast,$(1),$(2)) \
+		&& $(call top_eco_route,$(1),$(2)) \
 		&& cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/results/asap7/rdp_top/$(1)/ \
 		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/rdp_top/$(1)/5_route.sdc \
 		&& cp $(TOP_RESULTS)/6_final.sdc $(TOP_WORK)/results/asap7/rdp_top/$(1)/6_1_fill.sdc \

@@ -24,6 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 TOP_CORES_route = 12
 TOP_CORES_eco = 12
 TOP_CORES_eco2 = 12
+TOP_CORES_eco3 = 12
 top_cores = $(or $(TOP_CORES_$(1)),$(NUM_CORES))
 TOP_SETTINGS = --setting 'TOP_SOURCES=$(TOP_SOURCES)' \
 	--setting 'DONT_USE_CELLS=$(TOP_DONT_USE)' --setting '$(TOOL_VERSIONS)'
@@ -194,7 +195,12 @@ TOP_ECO_HOLD_MARGIN = 15
 # Run 016's one round closed setup, hold and slew. On run 027 the first round's own route left setup at
 # -9.2 ps at SS, shift hold at -0.6 ps and three register clocks at 68.6 ps of slew on sign-off's extraction,
 # so a second round, eco2, repairs the first round's result once more.
-TOP_ECO_ROUNDS = eco eco2
+# On run 031 the second round's own route left setup at -2.3 ps at SS on one rrC_ready endpoint (the round
+# had read +13.1 ps against sign-off's reference register), three register clocks of one deskew window at
+# 61.1 ps of slew at TT (their gate resized at SS in func_slow, where TT is not loaded, and its net routed
+# again), and one M3 corner 20 nm from the trunk, so a third round, eco3, repairs the second round's result
+# on sign-off's extraction of it, with the same settings.
+TOP_ECO_ROUNDS = eco eco2 eco3
 # The second round repairs each corner alone (func_slow, func_fast, setup at SS, then hold at SS and at FF
 # again): with SS and FF loaded together, the SDC's reference register for the port budgets is the one nearest
 # the mean arrival over both, and the first try of this round on run 027 then read the rrC_ready paths into
@@ -207,6 +213,8 @@ TOP_ECO_ROUNDS = eco eco2
 # against the same reference register.
 TOP_ECO_SPLIT_eco2 = 1
 TOP_ECO_OPTIONS_eco2 = TOP_ECO_SPLIT=1 TOP_ECO_RELOAD_PASSES=3 TOP_ECO_SETUP_MARGIN=30
+TOP_ECO_SPLIT_eco3 = $(TOP_ECO_SPLIT_eco2)
+TOP_ECO_OPTIONS_eco3 = $(TOP_ECO_OPTIONS_eco2)
 TOP_ECO_VARIANT = $(lastword $(TOP_ECO_ROUNDS))
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/rdp_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/rdp_top/$(TOP_ECO_VARIANT)
@@ -269,6 +277,7 @@ endef
 top-eco: top-final
 	$(call top_eco_round,eco,$(TOP_RESULTS),final)
 	$(if $(filter eco2,$(TOP_ECO_ROUNDS)),$(call top_eco_round,eco2,$(TOP_WORK)/results/asap7/rdp_top/eco,eco_final))
+	$(if $(filter eco3,$(TOP_ECO_ROUNDS)),$(call top_eco_round,eco3,$(TOP_WORK)/results/asap7/rdp_top/eco2,eco2_final))
 
 # CLOCK REPORT
 # Insertion and skew of core_clk over the top's registers, the SRAM pins and the partitions' registers (pin

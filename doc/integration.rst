@@ -10,11 +10,12 @@ beside the AXI4-Lite port, and ``core_clk`` enters at the northeast corner.
 Signals route on M2 to M7 (M5 and below inside the partitions) and the power mesh covers the whole core on M8 and M9, so the block
 leaves no layer free for routing over it.
 
-The partition gives SIGNOFF PASS in both modes at every corner, and the top passes every sign-off check but two (run 030, both
-levels laid out with a second post-route round at the top): functional setup at SS misses the ``rrC_ready`` paths into the
-return ports by 13.8 ps, and one register clock pin has 61.8 ps of slew at TT against 60 ps. The project's flat timing of the whole hierarchy misses the same paths by 17.1 ps, so the block is
-not signed off (Known limits). Figures below are from run 030 unless a run is named; the generated tables come from the databases named in them
-(``build/rdp_top/results/asap7/rdp_top/eco2/6_final.odb`` is the top after its second post-route round) and are built again
+The partition gives SIGNOFF PASS in both modes at every corner. The top passes every sign-off check but routing and drawing rules,
+which find one M3 corner 20 nm from the clock trunk (run 031, the top after three post-route rounds), and the project's clock
+report and flat timing read ``core_clk`` skew at 117.6 ps against 100 ps, so the block is not signed off (Known limits). Every
+timing figure of sign-off and flat timing passes. Figures below are from run 031 unless a run is named; the generated tables
+come from the databases named in them
+(``build/rdp_top/results/asap7/rdp_top/eco3/6_final.odb`` is the top after its third post-route round) and are built again
 from another database with ``make integration INTEGRATION_TOP_ODB=...``.
 
 Outline and macros
@@ -58,7 +59,7 @@ the top's M6 straps join where they cross them. An SRAM's supply bars on M4 are 
 The SoC feeds each rail through the M9 straps at points on a 50 um grid, VDD and VSS columns offset by 22.4 um. The IR limit of 3%
 per rail is shared between the levels, because their drops add: 0.8% in the partition, which is fed over its M5 pins, and 2.2% in
 the top. The drops below are the static sign-off figures on the workload's power at SS, with ideal supplies at the feed points, from
-the partition's and the top's sign-off of run 030. The sum adds the worst point of each level, which lie in different
+the partition's and the top's sign-off of run 031. The sum adds the worst point of each level, which lie in different
 places, so it is an upper bound. The top's figure rests on the SRAMs' estimated power (see Estimates).
 
 .. include:: integration_ir.rst
@@ -74,11 +75,11 @@ own on its copy in the workload (``u_lane0``).
 
 .. include:: integration_power.rst
 
-These are not sign-off's figures. Sign-off gives 89.49 mW at SS (run 030), because its limits add 3 mW to each SRAM for the IR
+These are not sign-off's figures. Sign-off gives 89.60 mW at SS (run 031), because its limits add 3 mW to each SRAM for the IR
 drop, and the IR drop above is taken on that power. Our session also reads no activity on the outputs of the partitions' and SRAMs'
 views and on the pins that they drive (the power engine keeps none behind a register arc of a macro), and those count as idle. For
-the top's own cells it therefore gives 17.53 mW at SS, where sign-off's total less the SRAMs (48.03 mW) and the partitions
-(23.65 mW) leaves 17.81 mW.
+the top's own cells it therefore gives 17.64 mW at SS, where sign-off's total less the SRAMs (48.03 mW) and the partitions
+(23.65 mW) leaves 17.92 mW.
 
 The SRAM share is an estimate. The kit's ``fakeram7_64x256`` Liberty has one typical corner, which gives the same 3.0 mW per macro
 at both corners.
@@ -112,7 +113,7 @@ Clocks
 
 ``core_clk`` passes a scan mux beside its port and a buffered trunk to the die's centre line, from which a balanced split feeds
 one tap per channel. Each tap drives its two partitions' ``core_clk`` pins, its SRAM pair and its channel's registers, so the east
-partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 030) are:
+partitions are not clocked ahead of the west ones. The routed arrivals from the port (``make top-clocks``, run 031) are:
 
 .. list-table::
    :header-rows: 1
@@ -123,41 +124,44 @@ partitions are not clocked ahead of the west ones. The routed arrivals from the 
      - FF mean (ps)
      - FF range (ps)
    * - ``core_clk``, top registers (8,244)
-     - 486.3
-     - 442.8 to 533.2
-     - 307.1
-     - 280.6 to 348.0
+     - 486.6
+     - 442.6 to 560.3
+     - 307.5
+     - 280.8 to 361.1
    * - ``core_clk``, SRAM clock pins (8)
-     - 498.6
-     - 494.3 to 502.1
-     - 307.2
-     - 304.4 to 309.6
+     - 499.0
+     - 494.8 to 502.5
+     - 307.4
+     - 304.8 to 309.8
    * - ``core_clk``, partition pins (8)
-     - 414.1
-     - 409.8 to 422.5
-     - 264.2
-     - 261.7 to 271.1
+     - 414.5
+     - 410.5 to 422.6
+     - 264.5
+     - 261.9 to 271.2
    * - ``core_clk``, partition registers
      -
-     - 495.9 to 520.0
+     - 496.5 to 520.1
      -
-     - 314.2 to 331.2
+     - 314.4 to 331.2
    * - ``cfg_clk``, top registers
-     - 437.7
-     - 408.7 to 463.7
-     - 259.9
-     - 235.8 to 279.6
+     - 438.7
+     - 409.6 to 464.7
+     - 260.6
+     - 236.5 to 280.4
 
 The read-issue, read-return and register port budgets count from the mean arrival of their clock at the block's registers, as
-sign-off measures it on its own extraction, so the SoC balances its own registers on these ports against that mean: 451.5 ps at SS
-and 285.9 ps at FF for ``core_clk``, 410.6 ps and 243.9 ps for ``cfg_clk`` (sign-off's clocks check, run 030). The clock report's
-means over the top's registers in the table read 34.8 ps and 21.2 ps later for ``core_clk`` and 27.1 ps and 16.0 ps later for
+sign-off measures it on its own extraction, so the SoC balances its own registers on these ports against that mean: 451.8 ps at SS
+and 286.3 ps at FF for ``core_clk``, 411.5 ps and 244.6 ps for ``cfg_clk`` (sign-off's clocks check, run 031). The clock report's
+means over the top's registers in the table read 34.8 ps and 21.2 ps later for ``core_clk`` and 27.2 ps and 16.0 ps later for
 ``cfg_clk``; that difference is not reconciled, and sign-off's figures are the ones its port budgets use. The insertion is
-533.2 ps against 595 ps and the skew over the top, the SRAMs and the partitions 90.4 ps against 100 ps at SS.
+560.3 ps against 595 ps. The skew over the top, the SRAMs and the partitions is 117.6 ps against 100 ps at SS: the seven
+registers of ``u_channel2.u_read_buffer.g_slot[9]`` are clocked through a leaf buffer added after the route, at 555.4 to
+560.3 ps, and the earliest top register at 442.6 ps (Known limits). These are registers inside the block; the port budgets are
+unaffected.
 
 ``cfg_clk`` must reach its port with its rising edges aligned with every second rising edge of ``core_clk`` at its port, since the
-two are timed as synchronous clocks. At the ports its rising edge may come up to 11.1 ps before and 92.4 ps after the matching
-``core_clk`` edge at FF, and 28.2 ps before and 152.1 ps after at SS (flat timing of run 030): the worst ``cfg_clk``-to-``core_clk``
+two are timed as synchronous clocks. At the ports its rising edge may come up to 11.5 ps before and 91.7 ps after the matching
+``core_clk`` edge at FF, and 19.2 ps before and 151.1 ps after at SS (flat timing of run 031): the worst ``cfg_clk``-to-``core_clk``
 hold and ``core_clk``-to-``cfg_clk`` setup slacks bound how early it may come, and the worst ``cfg_clk``-to-``core_clk`` setup and
 ``core_clk``-to-``cfg_clk`` hold slacks how late. These paths lie inside the block, where the SoC's timing does not see them.
 Its tree was delayed at clock tree synthesis to match ``core_clk``'s mean arrival at the registers that exchange data with it, and
@@ -166,7 +170,7 @@ delay on the scan input of one clock mux keeps the two trees as far apart at FF 
 
 Each ``lane_rclkN`` runs straight from its pin to the partition above it (9.3 ps at SS) and is muxed with ``scan_clk`` inside. The
 PHY inputs of lane ``N`` are timed against the ``lane_rclkN`` edge at the port that launches them, with an input delay of at most
-375 ps and at least 0 ps. Flat timing of run 030 gives at most 271.9 ps of insertion and 53.9 ps of skew at SS from the port, with
+375 ps and at least 0 ps. Flat timing of run 031 gives at most 271.9 ps of insertion and 53.9 ps of skew at SS from the port, with
 the capture registers 44.3 ps ahead of the rest of the tree. ``lane_rclk`` is divided from the read strobe and may stop, and the PHY
 must give these rising edges:
 
@@ -224,7 +228,7 @@ Scan
 The block has 36 chains, shifted on ``scan_clk`` at 200 MHz. ``scan_mode`` high selects ``scan_clk`` at every clock mux, in the top
 and in each partition, and ``scan_en`` high selects the scan input of every scan flop. Both are held low in functional use, as are
 ``scan_clk`` and ``scan_in``. Every chain stays on one clock tree, so it needs no lockup latch. A chain with an odd number of flops
-shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, run 030).
+shifts out inverted. The lengths are those of the scan shift simulation of the routed top (``make scan-check``, run 031).
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +335,8 @@ Gray pointer crossings
 
 Every Gray pointer bit must reach its first synchronizer flop within 750 ps of its launch register, and the bits of one pointer must
 arrive within 300 ps of each other, in all eight lanes at SS and FF. Flat timing of the routed hierarchy (``make flat-timing``, run
-030) times every lane in place. The lanes read alike because each partition is the same layout and the pointer paths lie inside it.
-The partition timed alone (``make lane-gray``, run 030) gives at FF a worst bit of 72.1 ps and a write pointer spread of 20.3 ps,
+031) times every lane in place. The lanes read alike because each partition is the same layout and the pointer paths lie inside it.
+The partition timed alone (``make lane-gray``, run 031) gives at FF a worst bit of 72.1 ps and a write pointer spread of 20.3 ps,
 where flat timing reads 72.1 and 19.7 ps.
 
 .. include:: integration_gray.rst
@@ -350,9 +354,9 @@ The SRAM has a typical Liberty only, with no slow or fast corner, so every figur
 Known limits
 ------------
 
-- The top misses setup at SS by 13.8 ps from ``rr2_ready`` into channel 2's return port, on its 600 ps input budget (run 030
-  sign-off), and one register clock pin has 61.8 ps of slew at TT. Its hold margins are +6.0 ps functional and in shift at FF.
-  Flat timing, whose mean clock arrival takes in the partitions' registers too, reads the ``rrC_ready`` paths at -17.1 ps.
+- The top's routed database has one M3 corner 20 nm from the clock trunk net ``core_tap_3`` (rule M3.S.6, run 031), and its
+  ``core_clk`` skew over the top, the SRAMs and the partitions is 117.6 ps against 100 ps at SS. Its setup margin is +11.8 ps at
+  SS and its hold margins +8.5 ps functional and in shift at FF; flat timing reads setup at +5.0 ps and hold at +8.5 ps.
 - The top's Liberty views are written with one corner loaded per session, from sign-off's parasitics; they time the block's
   ports as seen at its pins and leave out paths inside it, as any abstract does.
 - An extra burst inside a gap-free stream is found only at the next gap, and an overflow while the channel flushes is not counted.

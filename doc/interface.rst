@@ -35,7 +35,7 @@ Clocks and resets
    * - ``cfg_clk``
      - 1.876 ns
      - register port; derived 2:1 from the same source as ``core_clk``, rising edges aligned with every second ``core_clk`` edge:
-       at the ports at most 11.1 ps before and 92.4 ps after it at FF, 28.2 ps and 152.1 ps at SS (flat timing of run 030)
+       at the ports at most 11.5 ps before and 91.7 ps after it at FF, 19.2 ps and 151.1 ps at SS (flat timing of run 031)
    * - ``scan_clk``
      - 5.0 ns
      - shift only

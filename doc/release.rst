@@ -7,13 +7,13 @@ Current sources (after release 1.0, not released)
 The sources on ``main`` differ from release 1.0 in four ways: ``rrC_ready`` has an input budget of 600 ps and the return port
 is a registered-ready stage with one skid entry; a lane reset can no longer let a half pop a stale elastic-buffer entry as good
 data; ``LANE_STATUS`` holds a burst 256 or more cycles late in training at 31; and a lane reset no longer counts an arrival error
-for a burst written before it. Both levels were laid out again from them, and the top has two post-route rounds (run 030,
-``runs/030_lane_reset_arrival.rst``).
+for a burst written before it. Both levels are laid out from them, the top with three post-route rounds (run 031,
+``runs/031_reference_register.rst``).
 
 They are not signed off, so they are not a release. ``signoff run`` gives SIGNOFF PASS for the partition in both modes at every
-corner; the top passes every check but functional setup at SS, which misses the ``rrC_ready`` paths into the return ports by
-13.8 ps, and the slew at one register clock pin (61.8 ps at TT against 60 ps), and the project's flat timing of the whole hierarchy misses the same paths by 17.1 ps (``signoff/pending``). The sources
-before the last repair signed off at both levels, also with ``--release`` (run 028), and that layout is no longer built.
+corner. The top passes every check but routing and drawing rules, which find one M3 corner 20 nm from the clock trunk net
+``core_tap_3`` (rule M3.S.6), and the project's clock report and flat timing read ``core_clk`` skew at 117.6 ps against 100 ps
+(``signoff/pending``). Every setup and hold figure passes.
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +27,14 @@ before the last repair signed off at both levels, also with ``--release`` (run 0
      - +5.6 (FF)
      - SIGNOFF PASS
    * - ``rdp_top``
-     - -13.8 (func, SS, ``rr2_ready`` into channel 2's return port)
-     - +6.0 (func, FF; shift, BC)
-     - SIGNOFF FAIL on that item and on one register clock pin's slew (61.8 ps at TT), both listed as pending
+     - +11.8 (func, SS)
+     - +8.5 (func, FF; shift, BC)
+     - SIGNOFF FAIL on routing and drawing rules (one M3 corner at the clock trunk), listed as pending
 
-The project's own checks on the same databases: the clock report, the Gray pointer report, the scan shift simulation of all
-36 chains and the four-state reset check pass; flat timing fails as above, and passes every other figure. ``--release`` was not
-run on run 030.
+The project's own checks on the same databases: the Gray pointer report, the scan shift simulation of all 36 chains and the
+four-state reset check pass; the clock report and flat timing fail on ``core_clk`` skew alone (flat timing: setup +5.0 ps, hold
++8.5 ps). ``make views`` wrote the hand-off views of both levels from this layout and read them back. ``--release`` was not run,
+since nothing may be open for it.
 
 Release 1.0
 -----------

@@ -291,3 +291,16 @@ Runs
      - 0 (top global route)
      - 0 (top, after the second round)
      - 53,408 (top die); 1,951.7 (partition die)
+   * - 031
+     - both
+     - post-route rounds read the SDC after sign-off's extraction (port budgets from sign-off's reference register), a far
+       clock leaf group's buffer stands at the near group's edge, a DRT-1231 stop reruns the route session; the top laid out
+       again from run 030's routed database with three rounds; partition SIGNOFF PASS, top SIGNOFF FAIL on one M3 corner at
+       the clock trunk (routing, drawing rules), clock report and flat timing FAIL on ``core_clk`` skew (117.6 ps), all
+       listed as pending; views written and read back; record in ``031_reference_register.rst``
+     - +11.8 (top, func, SS, sign-off); +5.0 (flat timing, SS); +81.7 (partition)
+     - 0 (sign-off); 0 (flat timing)
+     - +8.5 (top, func, FF and shift, BC); +5.6 (partition)
+     - 0 (top global route)
+     - 1 (top, M3 corner at the trunk, after the third round)
+     - 53,408 (top die); 1,951.7 (partition die)

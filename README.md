@@ -6,22 +6,17 @@ with Gray-coded pointers, aligns the two lanes of each x16 channel, decodes the 
 eight SRAM macros and returns them in DRAM order on four 128-bit read-return ports. Its registers sit behind an AXI4-Lite port. The
 lane partition `rdp_lane` is hardened once and placed eight times in the top `rdp_top`.
 
-**The design is not signed off.** On the current sources (run 030) `signoff run` gives SIGNOFF PASS for `rdp_lane`, and for
-`rdp_top` every check passes but two: setup at SS misses by 13.8 ps on the `rrC_ready` paths into the return ports, and one
-register clock pin has 61.8 ps of slew at TT against 60 ps. The project's own flat timing of the whole hierarchy misses the
-same paths by 17.1 ps. All three stand in `signoff/pending` (Open items). Release 1.0 (commit e6174f4, runs 021 and 022) was signed off before `rrC_ready`'s input delay moved to 600 ps, which
-its top missed by 72.0 ps at SS (run 023). The return port then became a registered-ready stage with one skid entry, first as an
-ECO of release 1.0's routed top that did not close timing (runs 024 to 026). Three RTL faults were found and repaired since: a
-lane reset could let a half pop a stale elastic-buffer entry with `rrC_err` 0, `LANE_STATUS` read -32 for a burst 256 or more
-cycles late in training, and a lane reset could count an arrival error for a burst written before it. The layout of the first
-two repairs signed off at both levels (runs 027 to 029). Both levels were laid out again with the third (run 030,
-`runs/030_lane_reset_arrival.rst`).
+**The design is not signed off.** On the current sources (run 031, `runs/031_reference_register.rst`) `signoff run` gives
+SIGNOFF PASS for `rdp_lane`. For `rdp_top` every timing, clock, power and function check passes, and two checks fail on one
+and the same spot: the routing check and the drawing-rule deck each find one M3 corner 20 nm from the clock trunk net
+`core_tap_3` (rule M3.S.6). The project's own clock report and flat timing fail on `core_clk` skew, 117.6 ps at SS against
+100 ps. All four stand in `signoff/pending` (Open items). The release notes say what changed since release 1.0.
 
-![Routed top of run 030: eight lane partitions along the south edge, eight SRAMs above them](runs/030_top.png)
+![Routed top of run 031: eight lane partitions along the south edge, eight SRAMs above them](runs/031_top.png)
 
 ## Targets
 
-Figures from run 030 (`make signoff` on the partition and the top after its second post-route round), unless another run is
+Figures from run 031 (`make signoff` on the partition and the top after its third post-route round), unless another run is
 named.
 
 | target | specification | measured | run |
@@ -31,38 +26,38 @@ named.
 | no burst lost, corrupted or reordered with random lane phase, 4 cycles of skew and a set-point change | pass | pass: bench `skew` seeds 1 and 2, every lane's phase drawn from the seed, on the RTL and on the synthesized and final netlists | sign-off bench and gate simulation |
 | coverage of lines and branches | 90% | 100% at both levels | `signoff --only coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control logic | top 96.7% and 85.0%; partition 93.3% and 100%, by the design's own bench | `signoff --only mutants`, in CI; sign-off |
-| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +81.7 ps (func, SS), hold +5.6 ps (FF) | run 030 |
-| top sign-off, both modes, SS, TT and FF | SIGNOFF PASS | FAIL on setup at SS alone (pending); every other check passes | run 030 |
-| top setup and hold | no violation | **setup -13.8 ps** (func, SS, `rr2_ready`, 104 endpoints); hold +6.0 ps (func, FF, and shift at the kit's FF corner, named BC) | sign-off; flat timing: setup -17.1 ps on the `rrC_ready` paths (Open items), hold +25.6 ps at SS and +6.0 ps at FF in both modes |
+| partition sign-off, both modes, SS, TT and FF | SIGNOFF PASS | PASS: setup +81.7 ps (func, SS), hold +5.6 ps (FF) | run 031 (layout of run 030) |
+| top sign-off, both modes, SS, TT and FF | SIGNOFF PASS | **FAIL** on routing and drawing rules, one M3 corner at the clock trunk (pending); every other check passes | run 031 |
+| top setup and hold | no violation | setup +11.8 ps (func, SS); hold +8.5 ps (func, FF, and shift at the kit's FF corner, named BC) | sign-off; flat timing: setup +5.0 ps at SS, hold +19.8 ps at SS and +8.5 ps at FF in both modes |
 | PHY inputs 375 ps; read issue 470 ps; read return 515 ps (`rrC_ready` 600 ps); registers 845 ps | no violation at the ports | all met (table below) | sign-off |
-| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 533.2 ps and 90.4 ps at SS, routed; port to partition pin 409.8 to 422.5 ps against 445 | `make top-clocks` |
-| register clock slew at TT | at most 60 ps | **61.8 ps**, 1 of 8,485 register clock pins over (pending) | sign-off |
+| `core_clk` insertion and skew (top, SRAMs, partitions) | 595 ps, 100 ps | 560.3 ps and **117.6 ps** at SS, routed (pending); port to partition pin 410.5 to 422.6 ps against 445 | `make top-clocks`; flat timing |
+| register clock slew at TT | at most 60 ps | 55.5 ps | sign-off |
 | slew, every pin at SS, TT and FF | at most 320 ps | met | sign-off |
 | die area (outline of the RTL freeze) | at most 1,960 um2 partition, 53,500 um2 top | 1,951.7 and 53,407.6 um2 | sign-off |
 | partition `core_clk` tree | 150 ps | 104.3 ps at SS, worst of eight, timed flat | flat timing |
 | `lane_rclk` insertion and skew in a partition | 350 ps, 80 ps | 271.9 ps and 53.9 ps at SS from the top's port | flat timing |
 | Gray pointer bits to first synchronizer, spread per pointer | 750 ps, 300 ps | at most 137.9 ps and 41.6 ps, all eight lanes timed flat at SS and FF | flat timing; `make lane-gray` |
-| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.27% VDD, 0.24% VSS (partition); 2.03% VDD, 1.98% VSS (top); 2.30% and 2.22% added | sign-off (integration notes, Power grid and static IR drop) |
-| SLVT share | at most 25% | 8.2% partition, 9.5% top (routed) | flat timing |
+| static IR drop | 0.8% partition, 2.2% top, 3% both | 0.27% VDD, 0.24% VSS (partition); 2.03% VDD, 1.97% VSS (top); 2.30% and 2.21% added | sign-off (integration notes, Power grid and static IR drop) |
+| SLVT share | at most 25% | 8.2% partition, 10.5% top (routed) | flat timing |
 | scan chains shift end to end | every chain | routed top: 36 chains pass; routed partition: 3 chains pass | `make scan-check` |
 | no control output unknown after reset | pass | pass at both levels (RTL, Icarus) | `make xcheck` |
-| cells | 19,000 partition, 17,000 top (estimates) | 5,284 and 41,258 at synthesis (sign-off's count); 6,632 and 48,103 standard cells routed (flat timing's count) | run 030; the specification, Sizes and limits |
+| cells | 19,000 partition, 17,000 top (estimates) | 5,284 and 41,258 at synthesis (sign-off's count); 6,632 and 48,236 standard cells routed | run 031; the specification, Sizes and limits |
 
 ### Port budgets
 
-The worst functional slack at each port group, from sign-off's timing tables of run 030 (`make integration-ports`). A port
+The worst functional slack at each port group, from sign-off's timing tables of run 031 (`make integration-ports`). A port
 group's input figure is the worst endpoint whose worst path starts at one of its ports, and its output figure the worst of its
-ports.
+ports. Every budget is met.
 
 | ports | budget | setup SS (ps) | hold SS (ps) | setup FF (ps) | hold FF (ps) |
 |---|---|---|---|---|---|
 | `phyN_*` | 375 ps in | +196.8 | +107.8 | +377.5 | +55.1 |
-| `riC_*` inputs | 470 ps in | +81.2 | +55.2 | +234.9 | +15.0 |
-| `riC_ready` | 515 ps out | +161.3 | +155.3 | +272.7 | +81.6 |
-| `rrC_ready` | 600 ps in | -13.8 | +33.4 | +110.8 | +15.8 |
-| `rrC_*` outputs | 515 ps out | +156.6 | +97.2 | +294.7 | +37.4 |
-| `axi_*` inputs | 845 ps in | +30.8 | +72.8 | +493.1 | +22.5 |
-| `axi_*` outputs | 845 ps out | +660.6 | +109.0 | +823.4 | +56.0 |
+| `riC_*` inputs | 470 ps in | +62.5 | +58.6 | +236.2 | +20.3 |
+| `riC_ready` | 515 ps out | +157.1 | +152.0 | +270.6 | +80.1 |
+| `rrC_ready` | 600 ps in | +11.8 | +28.5 | +113.3 | +19.5 |
+| `rrC_*` outputs | 515 ps out | +152.2 | +94.2 | +292.8 | +35.9 |
+| `axi_*` inputs | 845 ps in | +30.4 | +72.8 | +492.5 | +22.7 |
+| `axi_*` outputs | 845 ps out | +660.6 | +109.0 | +823.7 | +55.8 |
 
 ## Using it
 
@@ -85,20 +80,24 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
   scripts and `eco/r11.mk` run at commit bb7caff, where the patch still applies to the sources.
 - Stage targets of each level: `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views`, `lane-signoff`, and
   `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-signoff`. A stage reruns only when the
-  content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`), two rounds by default
-  (`TOP_ECO_ROUNDS`). A round has `signoff run --only parasitics` extract the routed top, holds register clock leaves to 56 ps at
-  TT in a session with TT alone, repairs port buffers, slew, setup and hold in both modes on those parasitics (the shift sessions
-  on the partitions' shift views; a net whose pins changed is estimated again after sign-off's SPEF is read), routes the
-  changed nets again with the trunk held and a keep-out around the trunk's M4 and M5 descents, and writes its final views and GDS
-  in a flow variant of its own (`eco`, `eco2`). The second round repairs the first one's routed result on sign-off's extraction
-  of it, one corner a session, with three reloads of that extraction after each repair. Sign-off and the project's own checks
-  read the last round's routed top.
+  content of its inputs changes. `top-eco` is the top's post-route ECO (`flow/rdp_top/eco.tcl`), three rounds by default
+  (`TOP_ECO_ROUNDS`), each on the routed result of the one before. A round has `signoff run --only parasitics` extract the
+  routed top, and each of its sessions loads that extraction before it reads the SDC, so that the port budgets count from the
+  same reference register as in sign-off (the session's log names it); a net whose pins changed is estimated again. The
+  sessions hold register clock leaves to 56 ps at TT (TT alone loaded), then repair port buffers, slew, setup and hold in both
+  modes (the shift sessions on the partitions' shift views), and the last session routes the changed nets again with the trunk
+  held and a keep-out around the trunk's M4 and M5 descents. A route that stops on a pin without an access point (DRT-1231)
+  is started again with that pin's net routed from new guides, up to four times; each round's pin file
+  (`flow/rdp_top/ROUND_reroute_pins.txt`) lists such pins known beforehand. Each round writes its final views and GDS in a flow
+  variant of its own (`eco`, `eco2`, `eco3`). The second and third rounds repair one corner a session, with three reloads of
+  the extraction after each repair and a setup margin of 30 ps. Sign-off and the project's own checks read the last round's
+  routed top.
 - `make signoff` runs the partition's sign-off and Gray report beside the top's back end, and the top's clock report, flat
   timing, scan simulation and four-state check beside its sign-off run. Each step's log, wall time and exit status go to
   `build/signoff_steps/`. Threads are pinned per stage in the stamps: eight, and twelve for the top's detailed route and ECO
-  round. Run 029 took 3 h 51 min from an empty `build/` on 15 cores: the partition to its views 33 min, the top from synthesis
-  to the second post-route round's final views 2 h 53 min (to the routed database 1 h 21 min, first round 44 min, second round
-  48 min), its sign-off 25 min (runs/029_clean_signoff.rst).
+  round. From an empty `build/` on 15 cores the partition takes 33 min to its views and the top 1 h 21 min to its routed
+  database (run 029, two rounds then); the rounds of run 031 took 40, 45 and 70 minutes (the last with one route started
+  again after DRT-1231), and the top's sign-off 25 min, so a full run takes about 4 h 30 min.
 - The top's sign-off names the kit's three corners twice: SS, TT and FF time the functional mode, and WC, TC and BC, the same
   Liberty and RC, time shift, so that sign-off takes the partitions' shift views there (a macro's Liberty is chosen by corner
   name). `make top-signoff` passes the views' folders with `-D`.
@@ -124,58 +123,47 @@ Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator, 
 
 ## Open items
 
-Open after run 030:
+Open after run 031, each in `signoff/pending` with its cause:
 
-- Sign-off of the top misses functional setup at SS by 13.8 ps on 104 endpoints, the `rrC_ready` paths into the return ports,
-  worst `rr2_ready` into `u_channel2.u_return_port.rr_data[114]`. The second post-route round had held them at +13.2 ps on its
-  own reading. Each port budget counts from the register nearest the clock's mean arrival, and the round's sessions choose
-  another reference register than sign-off does: they read the SDC before any parasitics, and in shift with `scan_en` held at
-  its port, where OpenSTA passes no edge through a clock gate, so the gated registers drop out of the mean. Run 028's top passed
-  at +0.3 ps on the same flow (round's reading +20.2 ps). A probe that read sign-off's extraction before the SDC and held the
-  scan flops' SE pins instead chose sign-off's register and read sign-off's slack exactly (run 028 record); a third round in that
-  order stopped at its first setup move, twice, on a segmentation fault inside OpenROAD (`grt::GlobalRouter::addDirtyNet`), and
-  the same fault came with the flow's own reading order, so it is not caused by the order. Not solved.
-- Flat timing (`make flat-timing`, an own check) misses the same paths by 17.1 ps on 136 endpoints. Flat timing's reference
-  register takes in the partitions' core-side registers as well, while sign-off sees the partitions through their views. On
-  these paths 187 ps lie between the port and the register in run 029: a hold buffer at the port, the input buffer, two levels
-  of fanout buffers to the port's 142 select gates, a rebuffer and the select gate; the return port's registers are clocked
-  before the reference register. An SLVT swap of every cell on the four ports' cones gained only 4.8 ps in a probe (run 029
-  record). Closing them needs a later clock at the return port's registers, which the hold margin at FF on the same ports
-  limits, or fewer levels to the select gates; neither has been tried. Best figures: sign-off +0.3 ps and flat timing -16.8 ps
-  (runs 028 and 029), run 030 -13.8 and -17.1 ps.
-- `make signoff` therefore ends in failure on the top's sign-off and on flat timing; every other step passes (run 030).
-- Sign-off of the top also reads one register clock pin at 61.8 ps of slew at TT against 60 ps (`u_channel1.u_read_buffer.g_slot[49].stored_tag[6]`), listed as pending; the round holds clock leaves to 56 ps on its own reading.
-- The top's hold margins are +6.0 ps functional at FF and in shift at FF (sign-off, run 030).
+- Routing and drawing rules of the top: one M3 corner 20 nm from the clock trunk net `core_tap_3` at (311.067, 63.581) um
+  (rule M3.S.6, rows `rdp_top:routing:rules/Corner_Spacing/M3` and `rdp_top:drc:rule/M3.S.6`). Each post-route round routes
+  its changed nets with the trunk held as special wires and a keep-out around the trunk's M4 and M5 shapes, but not its M3
+  shapes; a net routed there keeps that corner. A keep-out on M3 too is the fix; it changes every round's route and has not
+  been run.
+- `core_clk` skew 117.6 ps at SS against 100 ps, in the clock report and in flat timing (own rows `top_clocks` and
+  `flat_timing`; insertion 560.3 ps passes). The seven registers of `u_channel2.u_read_buffer.g_slot[9]` lie beyond a 20.4 um
+  gap from their clock gate and are clocked through a leaf buffer that the first round added for slew, 555.4 to 560.3 ps
+  against 442.6 ps for the earliest top register. The leaf repair weighs slew, not the delay of the stage it adds; a copy of the
+  clock gate beside the far registers would add none, and has not been built.
+- `make signoff` therefore ends in failure on the top's sign-off, the clock report and flat timing; the partition's sign-off,
+  the Gray report, scan and the four-state check pass. `--release` was not run, since nothing may be open for it.
+- The top's hold margins are +8.5 ps functional at FF and in shift at FF, and its setup margin +11.8 ps at SS (sign-off).
 - The integration notes give sign-off's mean clock arrivals; the clock report's mean over the top's registers reads 34.8 ps later
   for `core_clk` at SS. The difference is not reconciled.
 - `eco/` holds the ECO of runs 024 to 026, outside the build and CI; it runs at commit bb7caff.
 
-`signoff/pending` lists what is open, each with its best figure and cause: the row `rdp_top:slack:setup/func/SS`, the one
-sign-off item that fails (run 030's sign-off ran before the row was added and ends SIGNOFF FAIL), and the project's own row
-`flat_timing`. There is no 'tool:' row. Closed earlier
-(run 021 unless named), and what still deserves attention:
+There is no 'tool:' row. Known weaknesses of the flow:
 
-- Top hold at FF, missed in runs 017 and 018 on the offset registers of channel 1 (-12.9 and -10.1 ps), passes: those registers'
-  new clock branch is estimated again after sign-off's SPEF is read (commit c971030), since `read_spef` replaces the estimate made
-  before it. The margins left are small: hold +7.1 ps functional at FF (`u_status.counter_clear_q[22]`) and +1.2 ps in shift at
-  the kit's FF corner (`rr0_ready` into `u_channel0.u_return_port.first_sent`, a port path on its 0 ps minimum budget), and
-  setup +17.5 ps at SS.
-- The trunk, split and taps lie 98 to 100% on M6 and M7 (tap 3 82.5%), as built by the route stage of run 021, and `core_clk`
-  reaches the top's registers in at most 531.3 ps (595 allowed) and the partition pins in 396.9 to 413.4 ps (445).
-- The ECO's route can stop on a pin of an unchanged net without an access point (DRT-1231, once in run 017); the round's pin
-  file (`flow/rdp_top/eco_reroute_pins.txt`) routes such nets again.
-- After the ECO's filler placement, OpenROAD's placement check reports four cells under blocked layers (DPL-0010), in runs 016
-  and 021 alike; the round logs it and goes on. Sign-off's placement, routing, drawing-rule and LVS checks pass on the result.
+- The post-route rounds read their port budgets from sign-off's reference register and their setup on sign-off's extraction,
+  but a repair judges the nets it changes on placement estimates, and the route then redraws them: the last reading of run
+  031's second round was 15.4 ps above sign-off's, the third round's 0.6 ps below it (`runs/031_reference_register.rst`). The second and third rounds keep a setup
+  margin of 30 ps, which their repairs did not reach (they stopped at +11 to +14 ps).
+- The `func_slow` sessions size clock gates and leaf buffers to 75 ps of slew at SS, where TT is not loaded; a gate so sized in
+  run 031's second round read 61.1 ps at TT after the route, and the third round's TT session mended it.
+- A round's detailed route can stop on a pin of an unchanged net without an access point (DRT-1231), a new pin on most new
+  layouts; the round then routes that pin's net again from new guides in a fresh route session, up to four times.
+- After the ECO's filler placement, OpenROAD's placement check reports cells under blocked layers (DPL-0033, DPL-0010); the
+  round logs it and goes on, and sign-off's placement, routing and LVS checks judge the result.
 - The branch balance's delay buffers take names that can be the names of nets, which sign-off's extraction check reads as
-  unannotated; `final_names.tcl` renames those nets before the final views. The balance's own naming is unchanged.
-- Sign-off's own `clock_latency_ns` and `clock_skew_ns` figures (618.1 and 103.3 ps, run 030) are those of `scan_clk` in
+  unannotated; `final_names.tcl` renames those nets before the final views.
+- Sign-off's own `clock_latency_ns` and `clock_skew_ns` figures (618.4 and 130.3 ps, run 031) are those of `scan_clk` in
   shift, from its port through both clock muxes; the specification's insertion and skew limits bind `core_clk`, which the
   project's clock report and flat timing judge.
 - The locked cell limits (38,000 for the partition, 34,000 for the top) are twice the requirements' estimates of 19,000 and 17,000.
-  They cap only the synthesized netlist, which sign-off counts as 5,284 and 41,258 cells (run 030), and the specification
+  They cap only the synthesized netlist, which sign-off counts as 5,284 and 41,258 cells (run 031), and the specification
   corrects the planned sizes.
 
-Known weaknesses, also in the specification's Known limits and the testbench notes:
+Known weaknesses of the design and its tests, also in the specification's Known limits and the testbench notes:
 
 - The testbench's check that every lane edge falls at its phase compares with the same variable that drives the clock, so it
   catches a driver that ignores a phase but not a run that sets a wrong one. A phase set while a lane runs stretches one low time

@@ -103,7 +103,8 @@ The M3 corner lies where the trunk ``core_tap_3`` has M3 shapes; each round's ro
 and M5 shapes only, and the net that the second round left there, routed again, gave way to another. The skew comes from the
 leaf repair of the first round: a clock gate whose seven of nine registers sit beyond a 20.4 um gap got a buffer for them, and
 the repair weighs slew, not the delay that a buffer stage adds. Both are listed in ``signoff/pending`` and ``--release`` was not
-run, since nothing may be open for it.
+run, since nothing may be open for it. With the pending rows as they now stand, ``signoff run --only routing,slack,clocks``
+(own folder) on the same top read slack and clocks PASS and routing OPEN (SIGNOFF PARTIAL).
 
 Against run 030:
 

@@ -10,7 +10,8 @@ lane partition `rdp_lane` is hardened once and placed eight times in the top `rd
 SIGNOFF PASS for `rdp_lane`. For `rdp_top` every timing, clock, power and function check passes, and two checks fail on one
 and the same spot: the routing check and the drawing-rule deck each find one M3 corner 20 nm from the clock trunk net
 `core_tap_3` (rule M3.S.6). The project's own clock report and flat timing fail on `core_clk` skew, 117.6 ps at SS against
-100 ps. All four stand in `signoff/pending` (Open items). The release notes say what changed since release 1.0.
+100 ps. All four stand in `signoff/pending` (Open items); with those rows, `signoff run --only routing,slack,clocks` on
+run 031's top reads slack and clocks PASS and routing OPEN. The release notes say what changed since release 1.0.
 
 ![Routed top of run 031: eight lane partitions along the south edge, eight SRAMs above them](runs/031_top.png)
 

@@ -138,10 +138,8 @@ Open after run 031, each in `signoff/pending` with its cause:
   clock gate beside the far registers would add none, and has not been built.
 - `make signoff` therefore ends in failure on the top's sign-off, the clock report and flat timing; the partition's sign-off,
   the Gray report, scan and the four-state check pass. `--release` was not run, since nothing may be open for it.
-- The top's hold margins are +8.5 ps functional at FF and in shift at FF, and its setup margin +11.8 ps at SS (sign-off).
 - The integration notes give sign-off's mean clock arrivals; the clock report's mean over the top's registers reads 34.8 ps later
   for `core_clk` at SS. The difference is not reconciled.
-- `eco/` holds the ECO of runs 024 to 026, outside the build and CI; it runs at commit bb7caff.
 
 There is no 'tool:' row. Known weaknesses of the flow:
 
